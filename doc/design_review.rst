@@ -66,8 +66,8 @@ Bench runs are named by their plusargs (``test=NAME``).
      - A reset of one domain alone puts the toggle handshakes out of step and
        creates or loses a transfer.
      - serious
-     - After its own reset each side adopts the other's synchronized toggle;
-       vclk acts only on answers to its own requests.
+     - Two-bit Gray phases; during its own reset a side copies the other's
+       synchronized phase, and the answering side only steps forward.
      - ``test=resets``, ``test=commit``
    * - DR-08
      - The north macro row (four facing macros and the history macro) does
@@ -111,3 +111,69 @@ Bench runs are named by their plusargs (``test=NAME``).
      - lesser
      - Port registers on the ungated vclk.
      - sign-off clocks check at the first full pass
+
+Second review
+-------------
+
+A second review worked cases through the plan and the requirements after the
+first full pass. Every case below held for the plan as written. Where the
+design had already departed from the plan, the bench run shows it, and the
+design was left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - A DMA that sends the same line index of all four fields puts a top
+       field's own line above the missing line, not below it, so every top
+       field is interpolated, matched and woven one field line out. A bench
+       that computes frame lines directly supplies the offset and passes.
+     - serious
+     - The specification gives the line index of each field by parity,
+       including the extra line of a top field, and the integration notes
+       make it part of the DMA's addressing. The block cannot hold the
+       extra line in its nine macros (148 against 144 bits a pair). The
+       bench generates its traffic from that addressing.
+     - ``test=alignment`` (static picture, output against the picture itself);
+       it fails with ``+dma_same_index``
+   * - DR-16
+     - With plain toggles, a reset of cfg_clk alone after an odd number of
+       commits sends a false request, and vclk loads the reset set.
+     - serious
+     - Already built otherwise: the phases are copied from the other side
+       during the reset, never cleared, so no reset alone steps a request.
+     - ``test=crossings`` (cfg_clk reset after 1 to 4 commits, vclk reset
+       after 1 to 4 status transfers)
+   * - DR-17
+     - A commit written while vclk is in reset is answered by vclk adopting
+       the request, so it reads as done but is never loaded, and a vclk reset
+       just after a commit loses it the same way.
+     - serious
+     - vclk keeps its answer phase and its configuration sets through a reset
+       of its own, so the commit stays pending and is loaded when the reset
+       ends. Set writes meanwhile are refused without waiting.
+     - ``test=crossings`` (commit during the reset, and vclk reset at offsets
+       after the commit)
+   * - DR-18
+     - If the root gate reopens only for ``dma_sof``, a DMA pause within a
+       field longer than the back end's drain closes it for good.
+     - serious
+     - Already built otherwise: the input register is always on and keeps
+       the gate open for every accepted transfer; the item hold keeps it
+       open within an output line.
+     - ``test=pauses`` (40 to 300 cycle pauses in lines, priming lines,
+       between lines and after ``dma_sof``)
+   * - DR-19
+     - Writes tied to beats can meet a history read after a DMA gap, and a
+       single write buffer can be overwritten in a long gap.
+     - serious
+     - Already built otherwise: read data are registered, finished words go
+       to a two-entry queue that writes in any cycle without a read, and an
+       RTL assertion fails on a push into a full queue.
+     - ``test=gaps`` (gaps of 1 to 8 and 20 to 60 cycles at every beat phase)

@@ -73,8 +73,39 @@ Resets
 
 ``vclk_rst_n`` and ``cfg_rst_n`` are asynchronous and active low, each
 synchronized inside the block. Each must be held low for at least 8 cycles of
-its clock (``vclk``) or 4 (``cfg_clk``) with the clock running. Either can be
-asserted alone; the Crete-DEI interface description gives what each does.
+its clock (``vclk``) or 4 (``cfg_clk``) with the clock running. At power-up
+both must be low together for at least 4 ``cfg_clk`` cycles, since only then
+do the configuration sets and the crossing phases take their reset values.
+Either can be asserted alone later; the Crete-DEI interface description gives
+what each does.
+
+DMA addressing
+--------------
+
+The video DMA reads pair p of one line of each of the four fields into one
+transfer. Its line index in each field follows the parity of F(n), as the
+specification's field and line framing gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - F(n)
+     - DMA lines j
+     - F(n) and F(n-2) line
+     - F(n+1) and F(n-1) line
+   * - bottom
+     - 0 to H - 1
+     - j
+     - j
+   * - top
+     - 0 to H
+     - min(j, H - 1)
+     - max(j - 1, 0)
+
+A DMA that sends the same line index in all four fields is right for bottom
+fields only. For a top field the block would then interpolate, match and weave
+every missing line one field line out, and nothing at the ports would show it.
+The block cannot hold the extra line itself within its nine macros.
 
 Power
 -----

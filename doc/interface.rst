@@ -231,8 +231,11 @@ A pair is 40 bits: Y0 in [9:0], Cb in [19:10], Y1 in [29:20] and Cr in [39:30].
    * - [91:86]
      - updated history of missing pixel 2p + 1
 
-Which of the two lines is interpolated, and the priming line of a top field,
-are given under field and line framing in the specification.
+The field line that each of the four fields contributes to a transfer depends
+on the parity of F(n). For a top field F(n) and F(n-2) are one line ahead of
+F(n+1) and F(n-1), and the DMA sends one line more. The addressing table,
+which of the two output lines is interpolated and the priming line of a top
+field are given under field and line framing in the specification.
 
 Transfers
 ---------
@@ -391,7 +394,8 @@ acknowledged and ignored.
 at once, and vclk uses the new value only after the next ``COMMIT`` and the
 field start that follows it. "Status" registers change only by a status
 transfer at the end of a field's cadence walk. The reset values of the set
-are also vclk's values after the vclk reset.
+are also vclk's values after power-up, when both resets are asserted
+together. A reset of one domain alone leaves vclk's sets as they were.
 
 Outcomes where requests meet
 ----------------------------
@@ -430,15 +434,24 @@ Outcomes where requests meet
    * - ``vclk_rst_n`` alone, mid-line, between fields or during a stall
      - Pairs in flight are lost; ``scl_valid`` and ``dma_ready`` are 0 until
        the reset ends. Afterwards transfers are accepted and dropped until one
-       with ``dma_sof``. vclk returns to the reset set; the register file
-       keeps its contents. A commit in flight is lost and its pending bit
-       clears, except one requested in the last cycles of the reset, which
-       may be taken once the reset ends; software commits again after a
-       vclk reset.
+       with ``dma_sof``. vclk keeps its active and pending sets, and the
+       register file keeps its contents. A status transfer in flight is
+       lost; the status registers keep their values until the next walk.
+   * - ``COMMIT`` pending when ``vclk_rst_n`` is asserted, or written
+       while it is asserted
+     - The commit stays pending through the reset: ``COMMIT`` [0] reads 1 and
+       writes to the set and to ``COMMIT`` are refused as above, without
+       waiting. vclk loads the set once the reset ends, and ``COMMIT`` [0]
+       then reads 0.
    * - ``cfg_rst_n`` alone, mid-traffic
      - The register file and status copy return to reset values. The picture
-       goes on with vclk's active set. A commit in flight is dropped and no
-       transfer is created by the reset.
+       goes on with vclk's active set. A commit in flight is dropped, or
+       loaded whole if vclk had taken it. No transfer is created by the
+       reset, whatever the number of commits before it.
+   * - DMA pause of any length within a line or between lines
+     - The line continues with the next transfer, with or without
+       ``dma_sof``; the root clock gate may close during the pause and
+       reopens for the transfer.
    * - Access in the first cycle after a reset ends
      - A DMA transfer offered then waits for ``dma_ready``. A register
        request then is served normally.

@@ -111,9 +111,41 @@ transfer of each line and ``dma_eof`` the last transfer of the field, which
 also carries ``dma_eol``. ``dma_src`` and ``dma_bottom`` are read with
 ``dma_sof`` and hold for the whole field.
 
-DMA line j of a field carries line j of F(n) and F(n-2) (as ``b`` and ``d``),
-and the missing line just above it from F(n+1) and F(n-1). Each DMA line gives
-at most one output transfer line of two frame lines:
+DMA line j of a field carries one line of F(n) and F(n-2) (``b`` and ``d``)
+and the missing line just above it from F(n+1) and F(n-1). Field line i of a
+top field is frame line 2i, and of a bottom field frame line 2i + 1, so the
+line index that the DMA reads in each field depends on the parity of F(n).
+The DMA's addressing must follow this table, which also gives the extra line
+of a top field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parity of F(n)
+     - DMA lines j
+     - F(n) and F(n-2) line
+     - F(n+1) and F(n-1) line
+     - Input history of frame line
+   * - bottom (``dma_bottom`` = 1)
+     - 0 to H - 1
+     - j
+     - j
+     - 2j
+   * - top (``dma_bottom`` = 0)
+     - 0 to H
+     - min(j, H - 1)
+     - max(j - 1, 0)
+     - 2j - 1 (not used for j = 0)
+
+For a bottom field this is the same line index in all four fields. For a top
+field the current and same-parity fields are read one line ahead of the
+opposite-parity fields. The block cannot make up that offset itself: holding
+the opposite-parity line for one line time would need about 148 bits a pair
+(F(n) line, the F(n-2) difference, F(n+1), F(n-1) and the history), against
+the 144 bits a pair that the nine macros hold at 1,024 pairs. The offset is
+therefore part of the DMA's addressing, and the integration notes state it.
+
+Each DMA line gives at most one output transfer line of two frame lines:
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +166,10 @@ at most one output transfer line of two frame lines:
      - ``a``, F(n) line j - 1
      - interpolated
 
-For a top field the first DMA line only primes the line stores, and the DMA
-sends F(n) line H - 1 once more as line H, with the missing line 2H - 1 from
-F(n+1) and F(n-1). Either way a field of H lines gives exactly 2H frame lines
+For a top field the first DMA line only primes the line stores (its F(n+1)
+and F(n-1) data and history are not used), and the DMA sends F(n) line H - 1
+once more as line H, with the missing line 2H - 1 from F(n+1) and F(n-1).
+Either way a field of H lines gives exactly 2H frame lines
 on H output lines. The output line index of a field counts output lines from
 0.
 
@@ -294,7 +327,7 @@ Configuration
 
 The configuration set (tables, thresholds, region bounds, cadence settings)
 lives in the register file on cfg_clk. Software writes a set and then
-``COMMIT``. The commit crosses to vclk by a toggle handshake, and vclk loads the
+``COMMIT``. The commit crosses to vclk by a phase handshake, and vclk loads the
 whole set into a pending copy. At each field start (the first beat of a field
 leaving the holding register) the pending copy becomes the active one, so no
 value changes within a field and no field waits for cfg_clk. While a commit is
@@ -302,18 +335,41 @@ pending (from the ``COMMIT`` write until vclk's answer has come back, a few
 cycles of each clock), writes to the configuration set are refused: the access
 completes, nothing is stored, and the sticky ``write_refused`` bit is set.
 
+Each handshake has a two-bit request phase on the requesting side and a
+two-bit answer phase on the other, each crossing by a two-flip-flop
+synchronizer. A request steps its phase through 00, 01, 11, 10, so one bit
+changes at a time. It is outstanding while the request phase is one step ahead
+of the answer, and the answering side takes it only then, by copying the
+request phase into its answer after the data are taken. The data stay
+unchanged while a request is outstanding.
+
 Status comes back the same way. At the end of each walk vclk copies the status
-into a holding register and toggles its request if no earlier transfer is
+into a holding register and steps its request if no earlier transfer is
 waiting; otherwise it sends the newest status as soon as the answer arrives.
 cfg_clk copies the whole holding register in one cycle, so a read sees either
 the old or the new status of a field, never a mix.
 
-Handshake resets. After its own reset each side of a toggle handshake takes
-the other side's synchronized toggle as its own before it may request or
-answer. A reset of either domain alone therefore never creates a transfer.
-vclk acts only on answers to requests it made. A commit in flight when vclk is
-reset is lost (vclk restarts from the reset values) and its pending state on
-cfg_clk clears. A commit in flight when cfg_clk is reset is dropped.
+Handshake resets. No reset alone creates a transfer, however many transfers
+came before it:
+
+- While a domain is in reset, its request phases copy the other side's
+  synchronized answers, which withdraws a request of its own and never steps
+  ahead of the answer. The answering side only steps forward, so a withdrawn
+  request is never taken for a new one.
+- A commit stays outstanding through a vclk reset alone: vclk keeps its
+  answer phase and its pending and active sets, and takes the commit once the
+  reset ends. ``COMMIT`` [0] reads 1 until then, so software sees when the set
+  has been loaded, and no access waits for vclk.
+- A commit in flight when cfg_clk is reset is withdrawn. If vclk took it within
+  three vclk cycles of seeing that reset, the set may have changed while it was
+  sampled, so that pending copy is never made active.
+- A status transfer in flight when cfg_clk is reset is dropped: the status
+  answer copies the request during that reset, and the status copy returns to
+  reset values until the next walk's status arrives.
+- The status holding register has no reset and changes only when vclk sends a
+  new status, so a copy that cfg_clk makes while vclk is reset is whole.
+- When each domain sees both resets, as at power-up, all phases clear and the
+  sets take their reset values.
 
 Pipeline
 --------
@@ -418,20 +474,36 @@ typical-only view, plus the select and about 50 um of wire, within 909 ps less
 
 The history store holds the updated history of the previous output line, four
 pairs of 12 bits per word (pair x at word x div 4, bits [12(x mod 4) + 11 :
-12(x mod 4)]). It reads a word on every fourth beat and writes one two beats
-later (or in the next cycle without a read), so its single port never sees
-two accesses in a cycle. The write of a
-word follows its last pair's ``hupd`` at stage C + 7, about 13 cycles after its
-read in the same line, so a line of at least 32 pairs writes every word before
-the next line reads it.
+12(x mod 4)]). Reads follow the front end and writes follow the back end,
+which goes on moving in a DMA gap, so the two are not tied to fixed beats:
+
+- A word is read in the cycle after its first pair (x mod 4 = 0) reaches the
+  window head, and the read data are registered in the next cycle, so a write
+  in a later cycle cannot disturb them. Reads are therefore at least four
+  cycles apart.
+- The back end gathers the four ``hupd`` values of a word at stage C + 7 and
+  pushes the finished word into a write queue of two entries. A word finishes
+  at most once in four cycles, except the short last word of a line, which can
+  finish in the cycle after the word before it.
+- The queue writes its oldest word in any cycle without a read. A read delays
+  a write by one cycle at most, so two entries never overflow. An assertion in
+  the RTL fails the simulation if a word is pushed into a full queue.
+
+The write of a word follows its last pair's ``hupd`` at stage C + 7, about 13
+cycles after its read in the same line, so a line of at least 32 pairs writes
+every word before the next line reads it. A DMA gap only moves the writes
+earlier against the reads, and a scaler stall stops both ends together.
 
 Reset and clock gating
 ----------------------
 
 There are two resets, ``vclk_rst_n`` and ``cfg_rst_n``, active low, one per
 domain. The pass-through on fclk has none. Each reset is synchronized by two
-flip-flops of its own clock, and every flip-flop behind it resets
+flip-flops of its own clock, and the flip-flops behind it reset
 synchronously, since ASAP7 has no scan flip-flop with an asynchronous reset.
+Both resets are asserted together at power-up, for at least 4 cfg_clk cycles
+with both clocks running. The configuration sets in vclk and the handshake
+phases take their reset values only then, when each domain sees both resets.
 
 The synchronized vclk reset forces every vclk clock gate open, the root gate
 included, so that it reaches flip-flops behind closed gates. ``vclk_rst_n``
@@ -445,21 +517,39 @@ the gates, 1 to reset the flip-flops, and margin.
    * - Reset alone
      - Effect
    * - ``vclk_rst_n``
-     - Pipeline, skid buffer, framing, cadence state and statistics, pending
-       and active configuration return to reset values. ``scl_valid`` and
-       ``dma_ready`` are low from the third vclk edge of the reset until the
-       reset ends; pairs in flight are lost. Transfers are dropped until the
-       next ``dma_sof``. A commit or status transfer in flight is lost, and the
-       register file keeps its values. Line store contents are not reset and
-       never read before being written in a field.
+     - Pipeline, skid buffer, framing, cadence state and statistics return to
+       reset values. ``scl_valid`` and ``dma_ready`` are low from the third
+       vclk edge of the reset until the reset ends; pairs in flight are lost.
+       Transfers are dropped until the next ``dma_sof``. vclk keeps its
+       pending and active configuration sets, and the register file keeps its
+       values. A commit that is pending when the reset starts, or is written
+       during it, stays pending and is loaded when the reset ends. A status
+       transfer in flight is lost, and the status copy keeps the last status
+       until the next walk. Line store contents are not reset and never read
+       before being written in a field.
    * - ``cfg_rst_n``
      - The register file and the status copy return to reset values,
-       ``reg_ack`` is low, and a pending commit is dropped. vclk keeps its
-       active and pending sets and the picture runs on.
+       ``reg_ack`` is low, and a pending commit is dropped or loaded whole.
+       vclk keeps its active and pending sets and the picture runs on.
 
-The vclk datapath has one root clock gate. It closes when the walk is done,
-every valid bit and the skid buffer are empty and ``scl_valid`` is low, and an
-always-on input stage reopens it when a transfer arrives. The port registers,
+The vclk datapath has one root clock gate. It is open while any of these
+holds, and closes otherwise:
+
+- the vclk reset is in force;
+- the input register or the holding register contains a transfer, or the input
+  unit is padding a line or issuing flush beats;
+- a back-end stage holds an item, except a flush item waiting in the item
+  hold, which only the next item moves on;
+- a history-store read is in progress or a history word is queued;
+- ``scl_valid`` is high or the skid buffer holds a pair;
+- the cadence walk runs.
+
+The input register sits on the ungated clock, so every accepted transfer
+reopens the gate, with or without ``dma_sof``. In the middle of an output line
+the item hold contains a pair, so the gate stays open through a DMA pause
+there. It can close in a pause within a top field's priming line or between
+lines, and the next transfer reopens it in the cycle after it is accepted, with
+the front end's state unchanged. The port registers,
 the input stage, the vclk side of the register crossings and the reset
 synchronizer sit on the ungated clock. Stage gates, the cadence accumulators
 and the register groups have their own gates. fclk is never gated.
@@ -597,3 +687,8 @@ first whole sign-off runs on it called for no RTL change: setup, hold,
 electrical, crossings, structure, equivalence and the drop all pass, and the
 bench covers 100% of the lines and 99.2% of the branches. Later changes to
 the RTL go through the same review as the plan, and the outline above stays.
+
+One change followed the second review (DR-17 in the design review): vclk keeps
+its commit answer and its configuration sets through a reset of its own, so a
+commit written during that reset is loaded when it ends. The same change adds
+the assertion on the history write queue. The outline is unchanged.
