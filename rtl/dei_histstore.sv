@@ -138,4 +138,13 @@ module dei_histstore
 
   assign busy = reading || read_done || queue_valid != 2'b00;
 
+  // QUEUE CHECK
+  // Reads come at most one in four cycles and words complete at most two in a row, so two
+  // entries never overflow. A word pushed into a full queue would be lost.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && !pop && queue_valid[1])) else $error("history write queue overflow");
+    end
+  end
+
 endmodule

@@ -276,9 +276,15 @@ module dei_regs
 
   assign commit_take = ~rst & ~cfg_reset_seen & (commit_request_seen == next_phase(commit_answer));
 
+  // Both domains in reset clear the phases, as at power-up.
+  logic both_reset;
+  assign both_reset = rst & cfg_reset_seen;
+
+  // A vclk reset alone keeps the answer, so a commit requested before or during that reset
+  // stays pending and is taken once the reset ends, instead of being answered unloaded.
   always_ff @(posedge vclk) begin
-    if (rst) begin
-      commit_answer <= cfg_reset_seen ? 2'b00 : commit_request_seen;
+    if (both_reset) begin
+      commit_answer <= 2'b00;
     end else if (commit_take) begin
       commit_answer <= commit_request_seen;
     end
@@ -286,15 +292,16 @@ module dei_regs
 
   // PENDING AND ACTIVE SETS
   // The set on cfg_clk is stable while a commit is pending, so it is taken here as a whole.
+  // Both sets survive a vclk reset alone and return to the reset set only with both resets.
   dei_clkgate u_pending_gate (
     .clk         (vclk),
-    .enable      (commit_take | rst),
+    .enable      (commit_take | both_reset),
     .test_enable (scan_en),
     .gated_clk   (pending_clock)
   );
 
   always_ff @(posedge pending_clock) begin
-    pending_set <= rst ? SET_RESET : set_q;
+    pending_set <= both_reset ? SET_RESET : set_q;
   end
 
   // A cfg_clk reset that shows up within three cycles of a take may have
@@ -304,7 +311,7 @@ module dei_regs
   logic       pending_whole;
 
   always_ff @(posedge vclk) begin
-    if (rst) begin
+    if (both_reset) begin
       take_age      <= 2'd3;
       pending_whole <= 1'b1;
     end else if (commit_take) begin
@@ -322,13 +329,13 @@ module dei_regs
 
   dei_clkgate u_active_gate (
     .clk         (vclk),
-    .enable      ((field_start & pending_whole) | rst),
+    .enable      ((field_start & pending_whole) | both_reset),
     .test_enable (scan_en),
     .gated_clk   (active_clock)
   );
 
   always_ff @(posedge active_clock) begin
-    cfg_active <= rst ? SET_RESET : pending_set;
+    cfg_active <= both_reset ? SET_RESET : pending_set;
   end
 
   // STATUS CROSSING, VCLK SIDE
