@@ -67,7 +67,11 @@
       "+test=commit +seed=5",
       "+test=resets +seed=6",
       "+test=film +seed=7",
-      "+test=edges +seed=8"
+      "+test=edges +seed=8",
+      "+test=alignment +seed=9",
+      "+test=pauses +seed=10",
+      "+test=gaps +seed=11",
+      "+test=crossings +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -260,6 +260,7 @@ package dei_model_pkg;
     string label;
     bit junk;                        // offered without dma_sof, to be dropped
     int gap [$];                     // idle cycles after each beat, for planned gaps
+    bit [39:0] frame [$];            // frame that the output must equal, where known
 
     // filled by the testbench
     longint capture [$];             // vclk edge that took each beat
@@ -335,6 +336,7 @@ package dei_model_pkg;
     bit padded;
     bit [1:0] src;
     int film_pairs;                  // pairs blended with film_on
+    int history_fed;                 // still samples whose prior history came from hv
   endclass
 
   // REFERENCE MODEL
@@ -368,6 +370,7 @@ package dei_model_pkg;
     bit stat [];
     int yout [];
     int samples;
+    int history_fed;
 
     function new();
       reset();
@@ -460,6 +463,7 @@ package dei_model_pkg;
       still = (sad[best] < 3 * t) && (dt < t) && tex[best];
       hvx = first_out ? 0 : hv[x];
       hprior = larger(hin[x], sat(hvx - c.history_spread));
+      if (still && sat(hvx - c.history_spread) > hin[x]) history_fed++;
       stat[x] = still && (hprior < c.history_threshold);
       hnew[x] = still ? sat(hprior - c.history_decay) : 63;
 
@@ -526,6 +530,7 @@ package dei_model_pkg;
       r.cut = f.cut;
       r.padded = f.padded;
       r.film_pairs = 0;
+      history_fed = 0;
       for (int g = 0; g < REGIONS; g++) begin
         r.fd[g] = 0;
         r.cp[g] = 0;
@@ -639,6 +644,7 @@ package dei_model_pkg;
         out_line++;
       end
 
+      r.history_fed = history_fed;
       r.state_out = walk(c, st, r);
       return r;
     endfunction

@@ -9,6 +9,8 @@ package dei_pictures_pkg;
   localparam int KIND_NOISE = 3;
   localparam int KIND_CONTRAST = 4;
   localparam int KIND_FLASH = 5;
+  localparam int KIND_PROGRESSIVE = 6;  // one still frame with new detail in every line
+  localparam int KIND_FLICKER = 7;      // still texture with cells that change every field
 
   typedef struct {
     int kind;
@@ -75,7 +77,7 @@ package dei_pictures_pkg;
     endfunction
 
     static function bit field_bottom(scene_t s, int n);
-      return ((n + s.phase) % 2) == 1;
+      return ((n + s.phase) % 2 + 2) % 2 == 1;
     endfunction
 
     // Picture index of field n: fields for video, frames for film.
@@ -141,6 +143,11 @@ package dei_pictures_pkg;
           return film_luma(s, k, y, x);
         end
         KIND_NOISE: return texture_xy(s.seed, x, y, n);
+        KIND_PROGRESSIVE: return texture_xy(s.seed, x, y, 0);
+        KIND_FLICKER: begin
+          if (mix(s.seed + 4, x / 4, y, 0) % 4 == 0) return texture_xy(s.seed, x, y, n + 1);
+          return texture_xy(s.seed, x, y, 0);
+        end
         KIND_FLASH: return ((n / 2) % 2 == 1) ? 1023 : 0;
         KIND_CONTRAST: begin
           if (x < 6) return ((y + n) % 2 == 1) ? 1023 : 0;
@@ -166,6 +173,7 @@ package dei_pictures_pkg;
           return clip10(texture_x(s.seed + 9, 2 * p - s.speed * k) / 2 + 2 * y + 200);
         end
         KIND_NOISE, KIND_CONTRAST, KIND_FLASH: return texture_xy(s.seed + 9, p, y, n);
+        KIND_PROGRESSIVE: return texture_xy(s.seed + 9, p, y, 0);
         default: return clip10(512 + (luma(s, n, y, 2 * p + 1) - 512) / 3);
       endcase
     endfunction
@@ -177,32 +185,57 @@ package dei_pictures_pkg;
     // Input histories: mostly low, with a band of settled motion and some noise.
     static function bit [5:0] history(scene_t s, int n, int y, int x);
       int unsigned h;
+      if (s.kind == KIND_PROGRESSIVE) return 6'd0;
       h = mix(s.seed + 3, x, y, n);
       if ((x / 16) % 5 == 4) return 6'd63;
       if (h % 7 == 0) return 6'(h % 64);
       return 6'(h % 24);
     endfunction
 
-    // One DMA transfer: pair p of DMA line j of field n.
+    // FIELD STORE
+    // Field line i of a top field is frame line 2i, of a bottom field frame line 2i + 1.
+    static function int frame_line(scene_t s, int n, int i);
+      return field_bottom(s, n) ? 2 * i + 1 : 2 * i;
+    endfunction
+
+    static function bit [39:0] field_pair(scene_t s, int n, int i, int p);
+      return pair(s, n, frame_line(s, n, i), p);
+    endfunction
+
+    // DMA ADDRESSING
+    // With same_index set, top fields are fetched like bottom ones, every field at line j
+    // and H lines in all, as a DMA that ignores the parity of F(n) would.
+    static bit same_index = 0;
+
+    // Field line of F(n + offset) in DMA line j, offset +1, 0, -1 or -2.
+    static function int dma_field_line(bit bottom, int lines, int j, int offset);
+      if (bottom || same_index) return j;
+      if (offset % 2 != 0) return (j > 0) ? j - 1 : 0;
+      return (j < lines) ? j : lines - 1;
+    endfunction
+
+    // One DMA transfer: pair p of DMA line j of field n. The input history is that of the
+    // missing frame line, which F(n+1) carries.
     static function beat_t transfer(scene_t s, int n, int j, int p);
       bit bottom;
-      int line_y;
       int missing_y;
       bottom = field_bottom(s, n);
-      if (bottom) begin
-        line_y = 2 * j + 1;
-        missing_y = 2 * j;
-      end else begin
-        line_y = 2 * ((j < s.lines) ? j : s.lines - 1);
-        missing_y = (j == 0) ? 1 : 2 * j - 1;
-      end
+      missing_y = frame_line(s, n + 1, dma_field_line(bottom, s.lines, j, 1));
       return {history(s, n, missing_y, 2*p + 1), history(s, n, missing_y, 2*p),
-              pair(s, n - 2, line_y, p), pair(s, n - 1, missing_y, p),
-              pair(s, n, line_y, p), pair(s, n + 1, missing_y, p)};
+              field_pair(s, n - 2, dma_field_line(bottom, s.lines, j, -2), p),
+              field_pair(s, n - 1, dma_field_line(bottom, s.lines, j, -1), p),
+              field_pair(s, n, dma_field_line(bottom, s.lines, j, 0), p),
+              field_pair(s, n + 1, dma_field_line(bottom, s.lines, j, 1), p)};
     endfunction
 
     static function int dma_lines(scene_t s, int n);
-      return field_bottom(s, n) ? s.lines : s.lines + 1;
+      return (field_bottom(s, n) || same_index) ? s.lines : s.lines + 1;
+    endfunction
+
+    // The whole frame of field n, 2H lines, for pictures that a correct output repeats.
+    static function void add_frame(scene_t s, int n, dei_field f);
+      for (int y = 0; y < 2 * s.lines; y++)
+        for (int p = 0; p < s.pairs; p++) f.frame.push_back(pair(s, n, y, p));
     endfunction
 
     // A field with every line at the scene's length.

@@ -153,7 +153,8 @@ module dei_tb;
   int cfg_run_edges = 0;             // rising edges since the cfg_clk reset, up to 2
   bit cfg_acted = 0;
   realtime cfg_release_time = -1.0;
-  realtime vclk_release_time = 0;
+  realtime vclk_assert_time = 0;
+  int both_reset_edges = 0;          // cfg_clk edges with both resets asserted
 
   always @(posedge vclk) begin
     vclk_edges <= vclk_edges + 1;
@@ -165,7 +166,7 @@ module dei_tb;
     cfg_run_edges <= !cfg_rst_n ? 0 : (cfg_run_edges < 2) ? cfg_run_edges + 1 : 2;
   end
 
-  always @(posedge vclk_rst_n) vclk_release_time = $realtime;
+  always @(negedge vclk_rst_n) vclk_assert_time = $realtime;
 
   // MODEL AND SCOREBOARD STATE
   dei_model model = new;
@@ -175,7 +176,6 @@ module dei_tb;
   set_t log_set [$];
   realtime log_issue [$];
   realtime log_confirm [$];          // negative until COMMIT[0] has read 0
-  bit log_sure [$];                  // 0 when requested in a vclk reset, which may lose it
   int resolved_floor = 0;
 
   dei_field pending_fields [$];      // offered, not yet output
@@ -204,12 +204,12 @@ module dei_tb;
   int film_pairs_seen = 0;
   int mode_seen [3] = '{0, 0, 0};
   int mixed_seen = 0;
+  int history_fed_seen = 0;
 
-  function automatic void log_commit(set_t s, realtime issue, realtime confirm, bit sure = 1);
+  function automatic void log_commit(set_t s, realtime issue, realtime confirm);
     log_set.push_back(s);
     log_issue.push_back(issue);
     log_confirm.push_back(confirm);
-    log_sure.push_back(sure);
   endfunction
 
   // Candidates run from the newest set confirmed before the field was offered up to every
@@ -261,6 +261,10 @@ module dei_tb;
     mode_seen[candidate[k].state_in.mode]++;
     if (candidate[k].state_in.mode != MODE_VIDEO && candidate[k].state_in.flags != 32'hFFFF_FFFF) mixed_seen++;
     film_pairs_seen += candidate[k].film_pairs;
+    history_fed_seen += candidate[k].history_fed;
+    if (out_field.frame.size() > 0 && out_index != out_field.frame.size() / 2)
+      fail($sformatf("%s gave %0d frame lines, the picture has %0d", out_field.label,
+                     2 * out_index / out_field.pairs, out_field.frame.size() / out_field.pairs));
     parity = out_field.bottom ? "bottom" : "top";
     note($sformatf("%s (%s, %0d pairs x %0d lines, set %0d of %0d) done: mode %s partner %0d, next %s%s%s",
                    out_field.label, parity, out_field.pairs, out_field.outputs(),
@@ -273,6 +277,25 @@ module dei_tb;
   function automatic void check_output(out_t d, bit sof, bit eol, bit eof, bit [1:0] src);
     if (!out_active && pending_fields.size() == 0) fail($sformatf("output pair with none expected: %s", pair_text(d, sof, eol, eof, src)));
     else compare_output(d, sof, eol, eof, src);
+  endfunction
+
+  // Both frame lines of the pair against the picture itself, independent of the model.
+  function automatic void frame_check(out_t d);
+    int line;
+    int p;
+    bit [39:0] even;
+    bit [39:0] odd;
+    line = out_index / out_field.pairs;
+    p = out_index % out_field.pairs;
+    if ((2 * line + 2) * out_field.pairs > out_field.frame.size()) begin
+      fail($sformatf("%s output line %0d is beyond the picture", out_field.label, line));
+      return;
+    end
+    even = out_field.frame[2 * line * out_field.pairs + p];
+    odd = out_field.frame[(2 * line + 1) * out_field.pairs + p];
+    if (d[39:0] != even || d[79:40] != odd || d[91:80] != 0)
+      fail($sformatf("%s frame lines %0d and %0d pair %0d\n  got     %03h %010h %010h\n  picture 000 %010h %010h",
+                     out_field.label, 2 * line, 2 * line + 1, p, d[91:80], d[79:40], d[39:0], odd, even));
   endfunction
 
   function automatic void compare_output(out_t d, bit sof, bit eol, bit eof, bit [1:0] src);
@@ -299,6 +322,7 @@ module dei_tb;
                      pair_text(d, sof, eol, eof, src), pair_text(e.data, e.sof, e.eol, e.eof, e.src)));
       candidate_alive[first] = 1;
     end
+    if (out_field.frame.size() > 0) frame_check(d);
     pairs_checked++;
 
     // latency at full rate, away from the line start
@@ -322,6 +346,8 @@ module dei_tb;
     if (out_index == candidate[first].pair.size()) resolve_field();
   endfunction
 
+  // vclk keeps its configuration sets through its own reset, so only the pipeline and
+  // the cadence state start over.
   function automatic void expectation_reset();
     pending_fields.delete();
     out_active = 0;
@@ -329,6 +355,10 @@ module dei_tb;
     candidate_set.delete();
     candidate_alive.delete();
     model.reset();
+  endfunction
+
+  // Both resets together, as at power-up, return vclk to the reset set.
+  function automatic void power_up_reset();
     log_commit(dei_registers::reset_set(), $realtime, $realtime);
     resolved_floor = log_set.size() - 1;
   endfunction
@@ -364,6 +394,8 @@ module dei_tb;
   int long_gap_position = 5;
   bit gap_after_eol = 0;
   bit [63:0] gap_positions_hit = '0;
+  bit [63:0] short_gaps_hit = '0;    // by length 1 to 8 and position mod 8
+  bit [7:0] long_gaps_hit = '0;      // 20 to 60 cycles, by position mod 8
   bit reset_tail = 0;                // offer the rest of a field cut by a vclk reset
   bit reset_garbage = 0;             // offer garbage while the vclk reset holds dma_ready low
 
@@ -397,7 +429,10 @@ module dei_tb;
       if (dma_gap_mode == 3) dma_gap = dma_field.beat_eol[dma_index] ? 60 : (dma_field.beat_position[dma_index] == long_gap_position ? 40 : 0);
       gap_after_eol = dma_field.beat_eol[dma_index];
       if (dma_gap_mode == 3 && dma_field.beat_eol[dma_index]) long_gap_position = (long_gap_position + 11) % dma_field.line_length[0];
-      if (dma_gap_mode == 4 && dma_index < dma_field.gap.size()) dma_gap = dma_field.gap[dma_index];
+      if (dma_gap_mode == 4 && dma_index < dma_field.gap.size()) begin
+        dma_gap = dma_field.gap[dma_index];
+        gap_taken(dma_field.beat_position[dma_index], dma_gap);
+      end
       dma_index++;
       if (dma_index == dma_field.beat.size()) begin
         dma_busy = 0;
@@ -406,6 +441,11 @@ module dei_tb;
       if (dma_gap_mode == 1 && rand_range(0, 3) == 0) dma_gap = rand_range(1, 8);
     end
     if (!dma_valid || taken || !vclk_rst_n) dma_offer();
+  endfunction
+
+  function automatic void gap_taken(int position, int cycles);
+    if (cycles >= 1 && cycles <= 8) short_gaps_hit[8 * (cycles - 1) + position % 8] = 1;
+    if (cycles >= 20 && cycles <= 60) long_gaps_hit[position % 8] = 1;
   endfunction
 
   function automatic int regular_pairs(int first_line);
@@ -577,7 +617,7 @@ module dei_tb;
     // complete lines drain while the DMA pauses
     dma_idle_cycles = (vclk_acted && vclk_reset_edges == 0 && !dma_valid) ? dma_idle_cycles + 1 : 0;
     scl_ready_cycles = scl_ready ? scl_ready_cycles + 1 : 0;
-    if (dma_idle_cycles == DRAIN_CYCLES && scl_ready_cycles >= DRAIN_CYCLES && pairs_checked != pairs_due)
+    if (dma_idle_cycles == DRAIN_CYCLES && scl_ready_cycles >= DRAIN_CYCLES && pairs_checked < pairs_due)
       fail($sformatf("%0d pairs of complete lines still inside after %0d cycles without input", pairs_due - pairs_checked, DRAIN_CYCLES));
 
     // drive
@@ -661,8 +701,8 @@ module dei_tb;
         else fail($sformatf("testbench wrote register %03h while a commit may be pending", op.addr));
       end else if (op.addr == REG_COMMIT && op.data[0]) begin
         if (commit_state == COMMIT_IDLE) begin
-          if (vclk_rst_n === 1'b1) log_commit(regfile_set(), reg_start_time, -1.0, reg_start_time >= vclk_release_time);
-          commit_state = vclk_run ? COMMIT_UNKNOWN : COMMIT_PENDING;
+          log_commit(regfile_set(), reg_start_time, -1.0);
+          commit_state = (vclk_run && !(vclk_rst_n === 1'b0 && reg_start_time > vclk_assert_time)) ? COMMIT_UNKNOWN : COMMIT_PENDING;
         end else if (commit_state == COMMIT_PENDING) begin
           write_refused = 1;
         end else begin
@@ -691,15 +731,21 @@ module dei_tb;
       if (commit_state == COMMIT_PENDING && !value[0]) fail("COMMIT[0] reads 0 while vclk cannot have answered");
       if (commit_state == COMMIT_UNKNOWN && !value[0]) begin
         commit_state = COMMIT_IDLE;
-        foreach (log_confirm[e]) if (log_confirm[e] < 0 && log_sure[e]) log_confirm[e] = $realtime;
+        foreach (log_confirm[e]) if (log_confirm[e] < 0) log_confirm[e] = $realtime;
       end
     end else if (op.addr >= REG_FIELD && op.addr < REG_FIELD + STATUS_WORDS) check = 0;
     if (check && value !== expected)
       fail($sformatf("register %03h reads %08h, expected %08h", op.addr, value, expected));
   endfunction
 
+  // A commit requested in a vclk reset waits for its end, and one made before it
+  // may still be answered or not.
+  always @(posedge vclk_rst_n) if (commit_state == COMMIT_PENDING && vclk_run) commit_state = COMMIT_UNKNOWN;
+
   always @(negedge cfg_clk) begin : cfg_monitor
     if (cfg_reset_edges >= RESET_EDGES) cfg_acted = 1;
+    both_reset_edges = (cfg_rst_n === 1'b0 && vclk_rst_n === 1'b0) ? both_reset_edges + 1 : 0;
+    if (both_reset_edges == 4) power_up_reset();
 
     if (cfg_acted && cfg_reset_edges >= RESET_EDGES) begin
       if (reg_ack !== 1'b0 || reg_rdata !== '0) fail("reg_ack or reg_rdata not 0 in the cfg_clk reset");
@@ -813,11 +859,15 @@ module dei_tb;
     end while (value[0]);
   endtask
 
-  // Writes the registers that differ, commits and waits for the answer.
-  task automatic commit_set(set_t s);
+  // Writes the registers of the set that differ from the register file.
+  task automatic set_write(set_t s);
     for (int a = 0; a < 32; a++) begin
       if (dei_registers::is_set(a) && (s[a*32 +: 32] & dei_registers::mask(a)) != regfile[a]) reg_write(a, s[a*32 +: 32]);
     end
+  endtask
+
+  task automatic commit_set(set_t s);
+    set_write(s);
     reg_write(REG_COMMIT, 1);
     commit_wait();
   endtask
@@ -878,7 +928,6 @@ module dei_tb;
       void'(log_set.pop_back());
       void'(log_issue.pop_back());
       void'(log_confirm.pop_back());
-      void'(log_sure.pop_back());
     end
     regfile_reset();
     cfg_rst_n = 1;
@@ -1289,8 +1338,7 @@ module dei_tb;
       int offset;
       offset = step - 16;            // field offer after the commit request, in vclk cycles
       next = (step % 2 == 1) ? a : b;
-      for (int addr = 0; addr < 32; addr++)
-        if (dei_registers::is_set(addr) && (next[addr*32 +: 32] & dei_registers::mask(addr)) != regfile[addr]) reg_write(addr, next[addr*32 +: 32]);
+      set_write(next);
       @(posedge cfg_clk);
       fork
         begin
@@ -1387,11 +1435,9 @@ module dei_tb;
     reset_tail = 0;
     status_check("after vclk reset in mid-line");
 
-    // the register file kept set b but vclk runs the reset set until the next commit
+    // vclk kept set b through its reset
     send(field_of(film, 4, 1));
     wait_idle();
-    reg_write(REG_COMMIT, 1);
-    commit_wait();
     send(field_of(film, 5, 1));
     wait_idle();
 
@@ -1423,13 +1469,14 @@ module dei_tb;
     send(field_of(video, 7, 0));
     wait_idle();
 
-    // a commit in flight when vclk is reset is lost
+    // a commit written in a vclk reset is loaded when the reset ends
     commit_set(b);
     @(posedge vclk);
     #(0.2);
     vclk_rst_n = 0;
+    vclk_cycles(8);
     reg_write(REG_COMMIT, 1);
-    vclk_cycles(12);
+    reg_check(REG_COMMIT);
     vclk_rst_n = 1;
     commit_wait();
     send(field_of(film, 6, 1));
@@ -1459,8 +1506,7 @@ module dei_tb;
     commit_wait();
     send(field_of(film, 8, 1));
     wait_idle();
-    for (int addr = 0; addr < 32; addr++)
-      if (dei_registers::is_set(addr) && (b[addr*32 +: 32] & dei_registers::mask(addr)) != regfile[addr]) reg_write(addr, b[addr*32 +: 32]);
+    set_write(b);
     @(posedge vclk);
     vclk_run = 0;
     reg_write(REG_COMMIT, 1);
@@ -1484,8 +1530,7 @@ module dei_tb;
       set_t c;
       c = set_third(regfile_set());
       commit_set(b);
-      for (int addr = 0; addr < 32; addr++)
-        if (dei_registers::is_set(addr) && (c[addr*32 +: 32] & dei_registers::mask(addr)) != regfile[addr]) reg_write(addr, c[addr*32 +: 32]);
+      set_write(c);
       @(posedge vclk);
       vclk_run = 0;
       reg_write(REG_COMMIT, 1);
@@ -1698,6 +1743,322 @@ module dei_tb;
     status_check("saturated field difference");
   endtask
 
+  task automatic test_alignment();
+    scene_t picture [5];
+    int pairs [5] = '{32, 48, 40, 100, 960};
+    int lines [5] = '{3, 4, 1, 5, 2};
+
+    // Every pixel of a static progressive picture is static with the picture's value,
+    // and the mode stays video, so each field must give back the whole picture.
+    foreach (picture[i]) picture[i] = dei_picture::make_scene(KIND_PROGRESSIVE, seed + i, lines[i], pairs[i], i % 2, 0);
+    for (int n = 2; n < 6; n++) begin
+      foreach (picture[i]) send(picture_field(picture[i], n, i % 4));
+      wait_idle(20);
+      status_check($sformatf("progressive pictures, field %0d", n));
+    end
+
+    // the same under random scaler stalls and DMA gaps
+    scl_mode = 1;
+    scl_ready_percent = 60;
+    dma_gap_mode = 1;
+    for (int n = 6; n < 8; n++) foreach (picture[i]) if (pairs[i] < 960) send(picture_field(picture[i], n, i % 4));
+    wait_idle();
+    scl_mode = 0;
+    dma_gap_mode = 0;
+    if (dei_picture::same_index) note("DMA fetches the same line of every field");
+  endtask
+
+  function automatic dei_field picture_field(scene_t s, int n, int src);
+    dei_field f;
+    f = field_of(s, n, src);
+    dei_picture::add_frame(s, n, f);
+    return f;
+  endfunction
+
+  // PAUSES OF THE DMA
+  // Pauses after the dma_sof transfer, after beat 300 of the first line (the priming
+  // line of a top field), after the dma_eol of the first two lines and after beat 300
+  // of later lines. The back end drains and the root gate closes in each of them.
+  function automatic dei_field field_paused(scene_t s, int n, int src, int cycles);
+    dei_field f;
+    f = field_of(s, n, src);
+    foreach (f.beat[i]) f.gap.push_back(0);
+    f.gap[0] = cycles;
+    foreach (f.line_first[j]) begin
+      if (f.line_length[j] > 300) f.gap[f.line_first[j] + 300] = cycles;
+      if (j < 2) f.gap[f.line_first[j] + f.line_length[j] - 1] = cycles;
+    end
+    return f;
+  endfunction
+
+  int pause_cycles [3] = '{40, 100, 300};
+
+  task automatic test_pauses();
+    scene_t video;
+    scene_t film;
+    video = dei_picture::make_scene(KIND_VIDEO, seed, 3, 960, 0, 5);
+    film = dei_picture::make_scene(KIND_FILM22, seed + 1, 3, 960, 1, 7);
+    dma_gap_mode = 4;
+
+    // fields that follow a field of the same source
+    send(field_of(video, 2, 0));
+    foreach (pause_cycles[i]) begin
+      send(field_paused(video, 3 + 2 * i, 0, pause_cycles[i]));
+      send(field_paused(video, 4 + 2 * i, 0, pause_cycles[i]));
+    end
+    send(field_of(film, 2, 1));
+    send(field_paused(film, 3, 1, 100));
+    send(field_paused(film, 4, 1, 300));
+    wait_idle();
+    status_check("pauses after a field of the same source");
+
+    // the first field after a vclk reset, offered in the first cycle after it
+    foreach (pause_cycles[i]) begin
+      for (int k = 0; k < 2; k++) begin
+        vclk_reset_pulse(8);
+        send(field_paused(video, 10 + 2 * i + k, 1, pause_cycles[i]));
+        wait_idle();
+      end
+    end
+    dma_gap_mode = 0;
+    status_check("pauses after vclk resets");
+  endtask
+
+  // HISTORY STORE AGAINST DMA GAPS
+  int short_gap_next = 0;
+  int long_gap_next = 0;
+
+  // Gaps after positions of every phase modulo 8, each phase with lengths 1 to 8 in
+  // turn, three beats apart, and every ninth gap a long one of 20 to 60 cycles.
+  function automatic dei_field field_phase_gaps(scene_t s, int n, int src);
+    dei_field f;
+    int count;
+    f = field_of(s, n, src);
+    foreach (f.beat[i]) f.gap.push_back(0);
+    count = 0;
+    foreach (f.line_length[j]) begin
+      int position;
+      position = 0;
+      forever begin
+        bit long_gap;
+        int phase;
+        long_gap = (count % 9 == 8);
+        phase = long_gap ? (5 * long_gap_next) % 8 : (3 * short_gap_next) % 8;
+        while (position % 8 != phase) position++;
+        if (position >= f.line_length[j]) break;
+        if (long_gap) begin
+          f.gap[f.line_first[j] + position] = 20 + (23 * long_gap_next) % 41;
+          long_gap_next++;
+        end else begin
+          f.gap[f.line_first[j] + position] = 1 + (short_gap_next / 8) % 8;
+          short_gap_next++;
+        end
+        count++;
+        position += 3;
+      end
+    end
+    return f;
+  endfunction
+
+  task automatic test_gaps();
+    scene_t flicker [2];
+    flicker[0] = dei_picture::make_scene(KIND_FLICKER, seed, 8, 64, 0, 0);
+    flicker[1] = dei_picture::make_scene(KIND_FLICKER, seed + 1, 7, 67, 1, 0);
+    dma_gap_mode = 4;
+    scl_mode = 1;
+    scl_ready_percent = 65;
+    for (int n = 2; n < 6; n++) begin
+      send(field_phase_gaps(flicker[0], n, 0));
+      send(field_phase_gaps(flicker[1], n, 1));
+    end
+    wait_idle();
+
+    // again with a narrower spread, under which the line above weighs more
+    commit_set(set_third(dei_registers::reset_set()));
+    for (int n = 6; n < 10; n++) begin
+      send(field_phase_gaps(flicker[0], n, 0));
+      send(field_phase_gaps(flicker[1], n, 1));
+    end
+    wait_idle();
+    dma_gap_mode = 0;
+    scl_mode = 0;
+    note($sformatf("%0d still samples took their prior history from the line above", history_fed_seen));
+    if (short_gaps_hit != '1 || long_gaps_hit != '1)
+      fail($sformatf("gap phases not all reached: short %h, long %b", short_gaps_hit, long_gaps_hit));
+    if (history_fed_seen < 1000) fail($sformatf("only %0d samples depend on the history of the line above", history_fed_seen));
+    status_check("gaps");
+  endtask
+
+  // RESETS AGAINST THE REGISTER CROSSINGS
+  // cfg_rst_n for exactly 4 cycles, with COMMIT read in the first cycle after it.
+  task automatic cfg_reset_short();
+    cfg_reset_assert();
+    repeat (3) @(posedge cfg_clk);
+    fork
+      cfg_reset_release();
+      begin
+        @(posedge cfg_clk);
+        reg_check(REG_COMMIT);
+      end
+    join
+  endtask
+
+  // vclk_rst_n for 8 cycles, with a status read in the first cfg_clk cycle after it.
+  task automatic vclk_reset_read(string where);
+    bit [31:0] value;
+    fork
+      vclk_reset_pulse(8);
+      begin
+        @(posedge vclk_rst_n);
+        reg_read(REG_FIELD, value);
+      end
+    join
+    if (value !== newest_status()[31:0]) fail($sformatf("%s: FIELD reads %08h, expected %08h", where, value, newest_status()[31:0]));
+  endtask
+
+  // Reads the status while the next field is still coming in, so it has to be the last one.
+  task automatic status_steady(string where, dei_field next);
+    status_t expected;
+    bit [31:0] value;
+    expected = newest_status();
+    for (int i = 0; i < STATUS_WORDS; i++) begin
+      reg_read(REG_FIELD + i, value);
+      if (value !== expected[i*32 +: 32])
+        fail($sformatf("%s: status register %03h reads %08h, expected %08h", where, REG_FIELD + i, value, expected[i*32 +: 32]));
+    end
+    if (next.capture.size() >= next.beat.size()) fail($sformatf("%s: the next field ended before the status was read", where));
+  endtask
+
+  task automatic check_set_used(string where);
+    if (resolved_floor != log_set.size() - 1) fail($sformatf("%s: the field did not use the last committed set", where));
+  endtask
+
+  task automatic test_crossings();
+    scene_t video;
+    scene_t longer;
+    set_t sets [2];
+    video = dei_picture::make_scene(KIND_VIDEO, seed, 3, 48, 0, 4);
+    longer = dei_picture::make_scene(KIND_VIDEO, seed + 1, 4, 240, 1, 3);
+    sets[0] = set_alternative(dei_registers::reset_set());
+    sets[1] = set_third(dei_registers::reset_set());
+
+    // vclk resets between fields after 1 to 4 status transfers create none
+    send(field_of(longer, 2, 0));
+    wait_idle();
+    for (int k = 1; k <= 4; k++) begin
+      dei_field next;
+      string where;
+      where = $sformatf("vclk reset after status transfer %0d", k);
+      status_check(where);
+      vclk_reset_read(where);
+      #(200.0);
+      status_check(where);
+      next = field_of(longer, 2 + k, k % 4);
+      send(next);
+      status_steady(where, next);
+      wait_idle();
+    end
+    status_check("status after the vclk resets");
+
+    // cfg_clk resets after 1 to 4 commits, in mid-field, and after 5 to 8 commits with
+    // the set still pending on vclk
+    for (int k = 1; k <= 8; k++) begin
+      dei_field f;
+      string where;
+      where = $sformatf("cfg_clk reset after commit %0d", k);
+      commit_set(sets[k % 2]);
+      f = field_of(longer, 10 + k, 0);
+      if (k <= 4) begin
+        send(f);
+        while (!(dma_busy && dma_field == f && dma_index >= f.beat.size() / 2)) @(posedge vclk);
+      end
+      cfg_reset_short();
+      for (int addr = 0; addr < 'h20; addr++) if (dei_registers::is_set(addr)) reg_check(addr);
+      reg_check(REG_COMMIT);
+      if (k > 4) send(f);
+      send(field_of(video, 10 + k, 1));
+      wait_idle();
+      check_set_used(where);
+      status_check(where);
+    end
+
+    // commits written in a vclk reset stay pending and refuse writes until it ends
+    for (int k = 0; k < 4; k++) begin
+      string where;
+      where = $sformatf("commit %0d in a vclk reset", k);
+      @(posedge vclk);
+      #(vclk_period_ns / 4.0);
+      vclk_rst_n = 0;
+      vclk_cycles(8);
+      set_write(sets[(k + 1) % 2]);
+      reg_write(REG_COMMIT, 1);
+      reg_check(REG_COMMIT);
+      if (k < 2) begin
+        reg_write(REG_MOTION, ~regfile[REG_MOTION]);
+        reg_write(REG_LUMA_THR0 + k, ~regfile[REG_LUMA_THR0 + k]);
+        reg_write(REG_COMMIT, 1);
+        reg_check(REG_MOTION);
+        reg_check(REG_LUMA_THR0 + k);
+        reg_check(REG_STATUS);
+        reg_write(REG_STATUS, 1);
+        reg_check(REG_STATUS);
+        reg_check(REG_COMMIT);
+      end
+      @(posedge vclk);
+      #(vclk_period_ns / 4.0);
+      vclk_rst_n = 1;
+      commit_wait();
+      send(field_of(video, 30 + 2 * k, k % 4));
+      send(field_of(video, 31 + 2 * k, (k + 1) % 4));
+      wait_idle();
+      check_set_used(where);
+    end
+
+    // vclk resets from 0 to 30 cycles after the acknowledge of a COMMIT write
+    for (int offset = 0; offset <= 30; offset++) begin
+      set_write(sets[(offset + 1) % 2]);
+      fork
+        reg_write(REG_COMMIT, 1);
+        begin
+          @(posedge reg_ack);
+          vclk_cycles(offset);
+          vclk_reset_pulse(8);
+        end
+      join
+      commit_wait();
+      send(field_of(video, 40 + offset, offset % 4));
+      wait_idle(10);
+      check_set_used($sformatf("vclk reset %0d cycles after a commit", offset));
+    end
+    status_check("vclk resets against commits");
+
+    // a completed commit survives vclk resets before and after its first field
+    for (int k = 0; k < 2; k++) begin
+      commit_set(sets[k]);
+      vclk_reset_pulse(8);
+      send(field_of(video, 80 + 2 * k, 2));
+      wait_idle();
+      vclk_reset_pulse(8);
+      send(field_of(video, 81 + 2 * k, 2));
+      wait_idle();
+      check_set_used($sformatf("vclk resets after commit %0d", k));
+    end
+
+    // both resets together, as at power-up, return vclk to the reset set
+    cfg_reset_assert();
+    vclk_rst_n = 0;
+    repeat (6) @(posedge cfg_clk);
+    @(posedge vclk);
+    #(vclk_period_ns / 4.0);
+    vclk_rst_n = 1;
+    cfg_reset_release();
+    send(field_of(video, 90, 3));
+    wait_idle();
+    if (log_set[resolved_floor] != dei_registers::reset_set()) fail("the field after both resets did not use the reset set");
+    for (int addr = 0; addr < 'h30; addr++) reg_check(addr);
+    status_check("after both resets");
+  endtask
+
   // MAIN
   initial begin : watchdog
     real limit_us;
@@ -1715,14 +2076,15 @@ module dei_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed * 7919)};
     void'(rand32());
     regfile_reset();
-    log_commit(dei_registers::reset_set(), 0, 0);
+    dei_picture::same_index = $test$plusargs("dma_same_index");
     scan_en = 0;
     scan_in = '0;
 
-    // both resets from the start, released apart
+    // both resets from the start for 6 cfg_clk cycles, which loads the reset set, released apart
     vclk_rst_n = 0;
     cfg_rst_n = 0;
-    repeat (12) @(posedge vclk);
+    repeat (6) @(posedge cfg_clk);
+    @(posedge vclk);
     #(vclk_period_ns / 4.0);
     vclk_rst_n = 1;
     cfg_reset_release();
@@ -1738,6 +2100,10 @@ module dei_tb;
       "resets": test_resets();
       "film": test_film();
       "edges": test_edges();
+      "alignment": test_alignment();
+      "pauses": test_pauses();
+      "gaps": test_gaps();
+      "crossings": test_crossings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(40);
