@@ -636,8 +636,11 @@ Floorplan
 The outline is a rectangle 1.3 wide to 1 tall, with standard cells and macros
 at 53% of the core after synthesis, fixed at RTL freeze from the measured
 area. The plan estimated 8,400 um2 of cells and a core of about 190 x 146 um.
-The frozen RTL synthesizes to 5,972 um2 of cells and 6,320 um2 of macros, and
-the floorplan stage sizes the core from that at run time:
+At RTL freeze the netlist held about 6,100 um2 of standard cells and 6,320 um2
+of macros, which at 53% and 1.3 to 1 gave the outline below, with the height
+on a whole number of 2.16 um (eight rows) and the width on the site grid. The
+outline is fixed in the flow's settings from then on, and the floorplan stage
+reports the utilization that each netlist gives on it:
 
 .. list-table::
    :header-rows: 1

@@ -17,15 +17,9 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-# The height is a whole number of 2.16 um, eight rows and 45 M4 tracks, so that the north macros'
-# pins sit on tracks with the macros flush with the top of the core. The width then gives the
-# utilization, and the aspect ratio stays within 2% of its target.
-set height_step 2.16
-set site_width 0.054
-set core_height [expr {$height_step * round(sqrt($core_area / $core_aspect) / $height_step)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set core_area [expr {$core_width * $core_height}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 set core_x $die_margin
 set core_y $die_margin
@@ -49,6 +43,7 @@ foreach {store pattern count} $macro_stores {
 # Macros stand on the site grid. Two backs stand at least the widest spacing of the macro's
 # obstruction layers apart (72 nm on M4, for wide metal), because the full-size obstructions of
 # two macros closer than that are a spacing marker for the router.
+set site_width 0.054
 set macro [[lindex $macros(previous) 0] getMaster]
 set macro_width [expr {[$macro getWidth] / double($dbu)}]
 set macro_height [expr {[$macro getHeight] / double($dbu)}]

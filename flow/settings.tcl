@@ -1,6 +1,10 @@
 # FLOORPLAN
-set core_utilization 0.53          ;# cells and macros over the core, from the synthesized netlist
-set core_aspect 1.3                ;# core width over height
+# The outline was fixed at RTL freeze from about 12,420 um2 of cells and macros at 53% utilization and
+# an aspect ratio of 1.3. The height is a whole number of 2.16 um (eight rows, 45 M4 tracks), so
+# the north macros' pins sit on tracks with the macros flush with the top of the core, and the
+# width is a whole number of sites.
+set core_width 175.014
+set core_height 133.920
 set die_margin 2.16                ;# core to die, eight rows
 set macro_master fakeram_256x64
 set macro_channel 14.0             ;# pin channel between the two macros of a pair
