@@ -11,7 +11,7 @@ Outline and pins
 ----------------
 
 The outline is fixed at RTL freeze from the synthesized area at 53% starting
-utilization and an aspect ratio of 1.3 to 1 (run signoff-5 of the frozen RTL):
+utilization and an aspect ratio of 1.3 to 1, and stands in the flow's settings:
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +59,9 @@ Clocks and timing
 
 ``vclk`` (909 ps), ``fclk`` (1,000 ps) and ``cfg_clk`` (5,000 ps) are
 mutually asynchronous and enter on their own ports. Port budgets count from
-the mean clock arrival at the block's registers, which the final layout puts
-at about 235 ps for vclk, 128 ps for fclk and 173 ps for cfg_clk at the slow
-corner; the top-level tree must deliver each clock to the port with the latency
+the mean clock arrival at the block's registers, which the final layout of
+signoff-8 puts at about 231 ps for vclk, 135 ps for fclk and 165 ps for
+cfg_clk at the slow corner. The top-level tree must deliver each clock to the port with the latency
 that its neighbours' budgets assume. Every port is registered inside the block
 except ``scl_ready``, which also steers the output register in the same cycle.
 

@@ -100,6 +100,26 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - SIGNOFF PASS; figures file renewed from this layout
+   * - ``signoff-7``
+     - 45a1d2e
+     - ``make signoff`` after the second review's RTL change and bench runs
+     - +72.0
+     - 0
+     - +9.4
+     - 0
+     - 0 (router markers 0)
+     - SIGNOFF PASS, but the core had moved to 175.122 um wide, because the
+       floorplan sized it from the new netlist; correlation check fails
+   * - ``signoff-8``
+     - b4b8e47
+     - ``make signoff`` with the frozen outline in the settings
+     - +83.1
+     - 0
+     - +9.0
+     - 0
+     - 0 (router markers 0)
+     - 48,343 instances; 7,860.7 um2; SIGNOFF PASS; correlation check fails
+       (59.6%)
 
 Records:
 
@@ -108,7 +128,9 @@ Records:
   one-cycle line-store read.
 - ``signoff.rst``: the first whole sign-off runs, their failures and fixes.
 - ``correlation.rst``: the global-route capacitance target, which is missed.
+- ``review2.rst``: the bench runs of the second review, before and after the
+  RTL change, and the checks seen to fail.
 - ``signoff_excerpt.txt``: the verdict lines of the last whole sign-off
-  (signoff-5).
+  (signoff-8).
 - ``final.png``: the final layout, drawn by ``flow/route_picture.tcl``
   (``make runs-picture``).

@@ -69,7 +69,11 @@ So the miss comes from how crowded each net's neighbourhood is, which no
 per-layer and via constant can express: even a fit to this layout's own
 routes (the third attempt above, which would be circular as a calibration)
 reaches only 49%. Three well-founded attempts have missed the target. It
-stays in the pending list with its best figure (57.3% to 58.4%) and this
+stays in the pending list with its best figure (57.3% to 59.6%) and this
 cause; meeting it needs an estimate that takes the global router's local
 congestion into account, which the set-up script's per-layer values cannot.
 The vclk WNS from the two agrees within 6.5 to 10.6 ps, inside 25 ps.
+
+On the layout of ``signoff-8`` (commit b4b8e47), after the second review's RTL
+change, the same check gives 59.6% of 4,182 nets (ratios 0.79 to 1.22 from 5%
+to 95%, median 1.000), and the vclk WNS from the two agrees within 3.4 ps.
