@@ -120,6 +120,15 @@ typical-only timing view and are estimates.
      - 0 (router markers 0)
      - 48,343 instances; 7,860.7 um2; SIGNOFF PASS; correlation check fails
        (59.6%)
+   * - ``signoff-9``
+     - d1daae6
+     - whole sign-off with ``--record`` on the signoff-8 layout
+     - +83.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - SIGNOFF PASS; figures file renewed from this layout
 
 Records:
 
