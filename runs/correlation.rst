@@ -36,6 +36,15 @@ two agree within 25 ps. ``make correlation`` measures both on
      - 
      - 
      - 
+   * - The estimate scaled by the global router's own congestion: each net's
+       mean guide occupancy (nets per gcell over tracks per gcell, per layer),
+       fitted on half of the nets of the signoff-8 layout and judged on the
+       other half
+     - 4,182
+     - 60.0% (per layer: 58.9%)
+     - 
+     - 
+     - 
 
 The check compares like with like: both sides are wire capacitance alone
 (``PIN_CAP NONE``), both include coupling, and every net is matched. The
@@ -70,10 +79,18 @@ per-layer and via constant can express: even a fit to this layout's own
 routes (the third attempt above, which would be circular as a calibration)
 reaches only 49%. Three well-founded attempts have missed the target. It
 stays in the pending list with its best figure (57.3% to 59.6%) and this
-cause; meeting it needs an estimate that takes the global router's local
-congestion into account, which the set-up script's per-layer values cannot.
+cause. Meeting it would need an estimate that knows each net's neighbours,
+which neither the set-up script's per-layer values nor, as the last check
+below shows, the global router's congestion can give.
 The vclk WNS from the two agrees within 6.5 to 10.6 ps, inside 25 ps.
 
 On the layout of ``signoff-8`` (commit b4b8e47), after the second review's RTL
 change, the same check gives 59.6% of 4,182 nets (ratios 0.79 to 1.22 from 5%
 to 95%, median 1.000), and the vclk WNS from the two agrees within 3.4 ps.
+
+A last check asked whether the global router's congestion could stand in for
+the neighbours: the mean guide occupancy along a net correlates with the
+extracted capacitance per um only at 0.61, and with the estimate's error at
+-0.21, so scaling by it moves the figure from 59.6% to 60.0%. The coupling
+that decides the error is set by the detailed router's choice of tracks,
+which the global route does not hold.
