@@ -146,8 +146,9 @@ design was left alone.
      - With plain toggles, a reset of cfg_clk alone after an odd number of
        commits sends a false request, and vclk loads the reset set.
      - serious
-     - Already built otherwise: the phases are copied from the other side
-       during the reset, never cleared, so no reset alone steps a request.
+     - Already built otherwise: during a reset of one domain alone its phases
+       are copied from the other side and never cleared, so no such reset
+       steps a request.
      - ``test=crossings`` (cfg_clk reset after 1 to 4 commits, vclk reset
        after 1 to 4 status transfers)
    * - DR-17
