@@ -137,6 +137,7 @@ Records:
   one-cycle line-store read.
 - ``signoff.rst``: the first whole sign-off runs, their failures and fixes.
 - ``correlation.rst``: the global-route capacitance target, which is missed.
+- ``mutants.rst``: the five mutants that survive the bench, and why.
 - ``review2.rst``: the bench runs of the second review, before and after the
   RTL change, and the checks seen to fail.
 - ``signoff_excerpt.txt``: the verdict lines of the last whole sign-off
