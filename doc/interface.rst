@@ -448,6 +448,11 @@ Outcomes where requests meet
        goes on with vclk's active set. A commit in flight is dropped, or
        loaded whole if vclk had taken it. No transfer is created by the
        reset, whatever the number of commits before it.
+   * - ``vclk_rst_n`` and ``cfg_rst_n`` low together for at least 4
+       ``cfg_clk`` cycles, in either order
+     - As at power-up: the crossing phases clear, a pending commit is
+       dropped, vclk takes the reset set and the register file its reset
+       values.
    * - DMA pause of any length within a line or between lines
      - The line continues with the next transfer, with or without
        ``dma_sof``; the root clock gate may close during the pause and
