@@ -357,10 +357,22 @@ module dei_tb;
     model.reset();
   endfunction
 
-  // Both resets together, as at power-up, return vclk to the reset set.
+  // Both resets together, as at power-up, drop a commit that is not yet answered and return
+  // vclk to the reset set.
+  int power_ups = 0;
+  int both_reset_count = 0;          // power_ups at the last check
+  int commit_steps = 0;              // commits written since both resets
+
   function automatic void power_up_reset();
+    while (log_confirm.size() > 0 && log_confirm[log_confirm.size() - 1] < 0) begin
+      void'(log_set.pop_back());
+      void'(log_issue.pop_back());
+      void'(log_confirm.pop_back());
+    end
     log_commit(dei_registers::reset_set(), $realtime, $realtime);
     resolved_floor = log_set.size() - 1;
+    power_ups++;
+    commit_steps = 0;
   endfunction
 
   function automatic bit nothing_due();
@@ -702,6 +714,7 @@ module dei_tb;
       end else if (op.addr == REG_COMMIT && op.data[0]) begin
         if (commit_state == COMMIT_IDLE) begin
           log_commit(regfile_set(), reg_start_time, -1.0);
+          commit_steps++;
           commit_state = (vclk_run && !(vclk_rst_n === 1'b0 && reg_start_time > vclk_assert_time)) ? COMMIT_UNKNOWN : COMMIT_PENDING;
         end else if (commit_state == COMMIT_PENDING) begin
           write_refused = 1;
@@ -745,7 +758,10 @@ module dei_tb;
   always @(negedge cfg_clk) begin : cfg_monitor
     if (cfg_reset_edges >= RESET_EDGES) cfg_acted = 1;
     both_reset_edges = (cfg_rst_n === 1'b0 && vclk_rst_n === 1'b0) ? both_reset_edges + 1 : 0;
-    if (both_reset_edges == 4) power_up_reset();
+    if (both_reset_edges == 4) begin
+      power_up_reset();
+      commit_state = COMMIT_IDLE;
+    end
 
     if (cfg_acted && cfg_reset_edges >= RESET_EDGES) begin
       if (reg_ack !== 1'b0 || reg_rdata !== '0) fail("reg_ack or reg_rdata not 0 in the cfg_clk reset");
@@ -928,6 +944,7 @@ module dei_tb;
       void'(log_set.pop_back());
       void'(log_issue.pop_back());
       void'(log_confirm.pop_back());
+      commit_steps--;
     end
     regfile_reset();
     cfg_rst_n = 1;
@@ -1890,10 +1907,7 @@ module dei_tb;
   endtask
 
   // RESETS AGAINST THE REGISTER CROSSINGS
-  // cfg_rst_n for exactly 4 cycles, with COMMIT read in the first cycle after it.
-  task automatic cfg_reset_short();
-    cfg_reset_assert();
-    repeat (3) @(posedge cfg_clk);
+  task automatic cfg_release_read();
     fork
       cfg_reset_release();
       begin
@@ -1901,6 +1915,84 @@ module dei_tb;
         reg_check(REG_COMMIT);
       end
     join
+  endtask
+
+  // cfg_rst_n for exactly 4 cycles, with COMMIT read in the first cycle after it.
+  task automatic cfg_reset_short();
+    cfg_reset_assert();
+    repeat (3) @(posedge cfg_clk);
+    cfg_release_read();
+  endtask
+
+  // The field's first transfer is offered in the first cycle after the release.
+  task automatic vclk_release_offer(dei_field first);
+    send(first);
+    @(posedge vclk);
+    #(vclk_period_ns / 4.0);
+    vclk_rst_n = 1;
+    dma_offer();
+  endtask
+
+  // Releases both resets in either order, with a register access in the first cfg_clk cycle
+  // after each release that leaves cfg_clk running. Where cfg_clk comes out first, a write
+  // to the set must be taken while vclk is still in reset, because nothing is pending.
+  task automatic both_resets_release(bit vclk_first, dei_field first, string where);
+    if (vclk_first) begin
+      vclk_release_offer(first);
+      repeat (2) @(posedge cfg_clk);
+      cfg_release_read();
+      for (int addr = 0; addr < 'h30; addr++) reg_check(addr);
+    end else begin
+      cfg_release_read();
+      for (int addr = 0; addr < 'h30; addr++) reg_check(addr);
+      reg_write(REG_MOTION, ~regfile[REG_MOTION]);
+      reg_check(REG_MOTION);
+      reg_check(REG_STATUS);
+      if (vclk_rst_n !== 1'b0) fail($sformatf("%s: vclk_rst_n ended before the register checks", where));
+      fork
+        vclk_release_offer(first);
+        begin
+          @(posedge vclk_rst_n);
+          reg_check(REG_COMMIT);
+        end
+      join
+    end
+    if (power_ups != both_reset_count + 1) fail($sformatf("%s: the resets did not overlap for 4 cfg_clk cycles", where));
+    both_reset_count = power_ups;
+  endtask
+
+  // The field's pairs differ between the reset set and each of the two sets, so a field run
+  // on the wrong one cannot pass.
+  function automatic void sets_apart(dei_field f, set_t sets [2], string where);
+    dei_result expected;
+    f.regularize();
+    expected = model.process(dei_registers::decode(dei_registers::reset_set()), f);
+    foreach (sets[i]) begin
+      dei_result other;
+      bit differ;
+      other = model.process(dei_registers::decode(sets[i]), f);
+      differ = 0;
+      foreach (expected.pair[p]) if (expected.pair[p].data != other.pair[p].data) differ = 1;
+      if (!differ) fail($sformatf("%s: %s gives the same pairs with the reset set and set %0d", where, f.label, i));
+    end
+  endfunction
+
+  // Commits the two sets in turn until the commits since both resets stand at the given
+  // step of the request phase (00, 01, 11, 10). active is the index of the set in use, or
+  // -1 for the reset set.
+  task automatic commit_to_step(int step, set_t sets [2], inout int active);
+    while (commit_steps % 4 != step) begin
+      active = (active + 1) % 2;
+      commit_set(sets[active]);
+    end
+  endtask
+
+  function automatic string first_released(bit vclk_first);
+    return vclk_first ? "vclk" : "cfg_clk";
+  endfunction
+
+  task automatic check_reset_set_used(string where);
+    if (log_set[resolved_floor] != dei_registers::reset_set()) fail($sformatf("%s: the fields did not use the reset set", where));
   endtask
 
   // vclk_rst_n for 8 cycles, with a status read in the first cfg_clk cycle after it.
@@ -1937,6 +2029,7 @@ module dei_tb;
     scene_t video;
     scene_t longer;
     set_t sets [2];
+    int active;
     video = dei_picture::make_scene(KIND_VIDEO, seed, 3, 48, 0, 4);
     longer = dei_picture::make_scene(KIND_VIDEO, seed + 1, 4, 240, 1, 3);
     sets[0] = set_alternative(dei_registers::reset_set());
@@ -2057,6 +2150,96 @@ module dei_tb;
     if (log_set[resolved_floor] != dei_registers::reset_set()) fail("the field after both resets did not use the reset set");
     for (int addr = 0; addr < 'h30; addr++) reg_check(addr);
     status_check("after both resets");
+    both_reset_count = power_ups;
+    active = -1;
+
+    // Both resets over a commit written in a vclk reset, released vclk first or cfg_clk first.
+    // The commit is dropped and vclk returns to the reset set. Between 0 and 3 commits come
+    // before it, so the dropped request stands at each step of its phase.
+    for (int k = 0; k < 8; k++) begin
+      string where;
+      dei_field first;
+      int pending;
+      where = $sformatf("both resets over commit %0d pending, %s released first", k / 2 + 1, first_released(k % 2 == 0));
+      commit_to_step(k / 2, sets, active);
+      if (active >= 0) begin
+        send(field_of(video, 100 + 4 * k, k % 4));
+        wait_idle();
+        check_set_used(where);
+      end
+
+      @(posedge vclk);
+      #(vclk_period_ns / 4.0);
+      vclk_rst_n = 0;
+      vclk_cycles(8);
+      pending = (active + 1) % 2;
+      set_write(sets[pending]);
+      reg_write(REG_COMMIT, 1);
+      reg_check(REG_COMMIT);
+      reg_write(REG_MOTION, ~regfile[REG_MOTION]);
+      reg_check(REG_STATUS);
+
+      cfg_reset_assert();
+      repeat ((k % 2 == 0) ? 4 : 3) @(posedge cfg_clk);
+      first = field_of(video, 101 + 4 * k, 2);
+      sets_apart(first, sets, where);
+      both_resets_release(k % 2 == 0, first, where);
+      active = -1;
+      send(field_of(video, 102 + 4 * k, 3));
+      wait_idle();
+      check_reset_set_used(where);
+      status_check(where);
+
+      commit_set(sets[pending]);
+      active = pending;
+      send(field_of(video, 103 + 4 * k, 1));
+      wait_idle();
+      check_set_used(where);
+    end
+
+    // Both resets after a completed commit, cfg_rst_n first and vclk_rst_n while it is still
+    // low, between fields and then in mid-field. The answer stands at 11 and then at 10.
+    for (int k = 0; k < 2; k++) begin
+      string where;
+      dei_field running;
+      dei_field first;
+      where = $sformatf("both resets after a completed commit, %s released first", first_released(k == 0));
+      commit_to_step(k + 2, sets, active);
+      send(field_of(video, 140 + 4 * k, 3));
+      wait_idle();
+      check_set_used(where);
+
+      cfg_reset_assert();
+      running = field_of(longer, 20 + k, 1);
+      send(running);
+      if (k == 0) begin
+        wait_idle();
+        check_set_used(where);
+      end else begin
+        while (!(dma_busy && dma_field == running && dma_index >= running.beat.size() / 2)) @(posedge vclk);
+      end
+      @(posedge vclk);
+      #(vclk_period_ns / 4.0);
+      vclk_rst_n = 0;
+      @(posedge cfg_clk);
+      repeat (4) @(posedge cfg_clk);
+      first = field_of(video, 141 + 4 * k, 0);
+      sets_apart(first, sets, where);
+      both_resets_release(k == 0, first, where);
+      active = -1;
+      send(field_of(longer, 22 + k, 2));
+      wait_idle();
+      check_reset_set_used(where);
+      status_check(where);
+
+      commit_set(sets[k]);
+      active = k;
+      send(field_of(video, 142 + 4 * k, 1));
+      wait_idle();
+      check_set_used(where);
+    end
+    for (int addr = 0; addr < 'h30; addr++) reg_check(addr);
+    status_check("after the overlapping resets");
   endtask
 
   // MAIN
