@@ -128,5 +128,15 @@ closed during a pause. A probe in a scratch copy of the clock gate's model,
 not kept, counted 62 closings of the root gate in ``pauses`` against one in
 ``workload``, so the pauses do reach the case. The history-store assertion has
 not been seen to fire on the real RTL, and no run was shown to fill both queue
-entries. A cfg_clk reset while vclk is in reset with a commit pending, and
-overlapping resets shorter than 4 cfg_clk cycles, are not tested.
+entries. Resets that overlap for less than the 4 cfg_clk cycles that the
+specification asks for are not tested.
+
+Both resets together
+--------------------
+
+A later addition to ``crossings`` (commit 2607679) asserts cfg_rst_n while
+vclk_rst_n holds a commit pending, and vclk_rst_n while cfg_rst_n is low after
+a commit in use, releasing in either order. In every case the commit is
+dropped, vclk takes the reset set and a later commit is used. Two scratch
+faults, phases or the commit answer not cleared by both resets, pass the
+earlier bench and fail this one.

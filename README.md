@@ -21,7 +21,9 @@ during a vclk reset is now loaded when the reset ends), four new bench runs
 and a fixed outline in the flow's settings. The whole sign-off command gives
 **SIGNOFF PASS** on the routed layout (run `signoff-8`, `make signoff` on
 commit b4b8e47, 29 checks passed), and every figure below comes from that run
-unless its row names another. Run records are in [runs/](runs/).
+unless its row names another. Later commits change only the bench and the
+documents; on commit 2607679 the sign-off command's function checks and gate
+simulation pass on the same layout. Run records are in [runs/](runs/).
 
 One measured flow result of the specification is missed and stands in
 [signoff/pending](signoff/pending): only 59.6% of the nets over 20 um have a
