@@ -92,3 +92,12 @@ max = 1024
 figure = "bench_latency_cycles"
 min = 18
 max = 18
+
+# OUTLINE
+# Fixed at RTL freeze: 1.3 to 1 at 53% starting utilization, core 175.014 x 133.920 um
+# inside a die of 179.334 x 138.240 um.
+
+[[goal]]
+figure = "die_area_um2"
+min = 24790
+max = 24792
