@@ -4,6 +4,13 @@ RUN_SYNTH = gatesyn tools/synth.tcl
 RUN_PNR = laypnr -exit -no_splash -threads $(THREADS)
 RUN_EQUIV = eqcheck --config
 
+# Wire estimates: sourced after the set-up's RC values by every layout stage and timing check.
+# ESTIMATE_MODEL is fitted (per-layer values) or crowding (laypnr's rules forecast with each
+# layer's crowding factors).
+ESTIMATES_HOOK = tools/estimates.tcl
+ESTIMATE_MODEL ?= fitted
+export ESTIMATES_HOOK ESTIMATE_MODEL
+
 # Options of the clock tree step that only laypnr has. Its tree builder spends skew on data paths
 # unless -max_skew bounds it, and the port registers must stay within 45 ps of the mean arrival.
 CTS_ARGS = -max_skew 30
