@@ -25,7 +25,7 @@ export RTL_FILES
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(SETUP_DIR)/libs.tcl $(SETUP_DIR)/cells.tcl \
-              $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/margins.tcl
+              $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/crowding.tcl $(SETUP_DIR)/margins.tcl $(ESTIMATES_HOOK)
 
 .PHONY: all setup synth floorplan place route final gds views ir signoff place-check picture runs-picture equiv test-checks clean FORCE
 all: place
@@ -50,7 +50,7 @@ $(SETUP_DIR)/cells.tcl: $(FLOW_DIR)/setup.inputs
 	@mkdir -p $(SETUP_DIR)
 	$(OPENROAD) flow/setup.tcl > $(FLOW_DIR)/setup.log 2>&1 || { tail -20 $(FLOW_DIR)/setup.log; exit 1; }
 	@touch $@
-$(SETUP_DIR)/libs.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/margins.tcl: $(SETUP_DIR)/cells.tcl
+$(SETUP_DIR)/libs.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/crowding.tcl $(SETUP_DIR)/margins.tcl: $(SETUP_DIR)/cells.tcl
 
 # SYNTHESIS
 $(eval $(call inputs,synth,tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) $(SETUP_DIR)/libs.tcl $(SETUP_DIR)/cells.tcl,))
@@ -65,7 +65,7 @@ $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/synth.inputs
 # Each stage reads the database of the one before it and writes its own database and DEF.
 # $(call stage,NAME,PREVIOUS OUTPUT AND OTHER INPUTS,WORDS)
 define stage
-$(eval $(call inputs,$(1),flow/$(1).tcl $(FLOW_COMMON) $(2),$(3)))
+$(eval $(call inputs,$(1),flow/$(1).tcl $(FLOW_COMMON) $(2),$(3) $(ESTIMATE_MODEL)))
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	NETLIST=$(FLOW_DIR)/synth/synth.v $(RUN_PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef

@@ -9,6 +9,7 @@ foreach lib $lib_slow { read_liberty $lib }
 proc load_stage {stage} {
   read_db $::flow_dir/$stage.odb
   source $::env(SETUP_DIR)/rc.tcl
+  source $::env(ESTIMATES_HOOK)
   set_dont_use $::dont_use
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   read_sdc $::env(SDC_FILE)

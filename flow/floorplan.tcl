@@ -6,6 +6,7 @@ read_lef $macro_lef
 read_verilog $::env(NETLIST)
 link_design dei_top
 source $::env(SETUP_DIR)/rc.tcl
+source $::env(ESTIMATES_HOOK)
 
 # CORE SIZE
 set block [ord::get_db_block]

@@ -113,10 +113,12 @@ write_list $cells_file scan_flops [lmap flop $flops { regsub {^DFF([HL])QN} $flo
 puts "cell lists: [llength [lsort -unique $dont_use]] cells barred, [llength $clock_buffers] clock buffers, [llength $clock_inverters] clock inverters"
 
 # WIRE RC
-# Each routing layer is fitted by one OpenRCX extraction of a test set: five parallel wires of
-# 20 um at every second track, between crossing combs on the layers below and above at every
-# second track. That is the half-full neighbourhood of a routed block, and the middle wire's
-# total capacitance (ground and coupling) and resistance per um are the layer's estimate.
+# Each routing layer is fitted by OpenRCX extractions of test sets of parallel wires of 20 um,
+# between crossing combs on the layers below and above at every second track. Five wires at every
+# second track are the half-full neighbourhood of a routed block, and the middle wire's total
+# capacitance (ground and coupling) and resistance per um are the layer's estimate. A lone wire
+# and five wires on adjacent tracks bound the coupling, and their capacitance over the half-full
+# one gives the layer's crowding factors, which estimates that know each net's neighbours take.
 read_lef [lindex $cell_lefs 0]
 set tech [[ord::get_db] getTech]
 set chip [odb::dbChip_create [ord::get_db] $tech]
@@ -151,9 +153,12 @@ proc draw {block name layer segments {pins 0}} {
   }
 }
 
+# Neighbourhoods, one above the other: name, wires, tracks between wires, and the measured wire
+set neighbourhoods {half 5 2 2 lone 1 1 0 crowded 5 1 2}
 set routing_layers {M1 M2 M3 M4 M5 M6 M7}
 set length [expr {20 * $dbu}]
 set origin 0
+set measured {}
 foreach name $routing_layers {
   set layer [$tech findLayer $name]
   set pitch [track_pitch $layer]
@@ -161,47 +166,49 @@ foreach name $routing_layers {
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   set x0 [expr {$origin + 20 * $dbu}]
   set y0 [expr {20 * $dbu}]
-  set group_width [expr {8 * $pitch}]
 
-  # Five wires, the third is measured
-  for {set i 0} {$i < 5} {incr i} {
-    set offset [expr {$i * 2 * $pitch}]
-    if {$horizontal} {
-      set segment [list $x0 [expr {$y0 + $offset}] [expr {$x0 + $length}] [expr {$y0 + $offset}]]
-    } else {
-      set segment [list [expr {$x0 + $offset}] $y0 [expr {$x0 + $offset}] [expr {$y0 + $length}]]
-    }
-    draw $block ${name}_wire$i $layer [list $segment] [expr {$i == 2}]
-  }
-
-  # Crossing combs, each tooth across the group, joined by a spine well away from it
-  foreach neighbour [list [expr {$level - 1}] [expr {$level + 1}]] {
-    set cross [$tech findRoutingLayer $neighbour]
-    if {$cross eq "NULL" || $neighbour < 1} continue
-    set step [expr {2 * [track_pitch $cross]}]
-    set segments {}
-    set reach [expr {$group_width + 2 * $dbu}]
-    for {set along 0} {$along <= $length} {incr along $step} {
+  foreach {kind wires spacing middle} $neighbourhoods {
+    set group_width [expr {8 * $pitch}]
+    for {set i 0} {$i < $wires} {incr i} {
+      set offset [expr {$i * $spacing * $pitch}]
       if {$horizontal} {
-        set x [expr {$x0 + $along}]
-        lappend segments [list $x [expr {$y0 - $dbu}] $x [expr {$y0 + $reach + 4 * $dbu}]]
+        set segment [list $x0 [expr {$y0 + $offset}] [expr {$x0 + $length}] [expr {$y0 + $offset}]]
       } else {
-        set y [expr {$y0 + $along}]
-        lappend segments [list [expr {$x0 - $dbu}] $y [expr {$x0 + $reach + 4 * $dbu}] $y]
+        set segment [list [expr {$x0 + $offset}] $y0 [expr {$x0 + $offset}] [expr {$y0 + $length}]]
       }
+      draw $block ${name}_${kind}_wire$i $layer [list $segment] [expr {$i == $middle}]
     }
-    if {$horizontal} {
-      lappend segments [list $x0 [expr {$y0 + $reach + 4 * $dbu}] [expr {$x0 + $length}] [expr {$y0 + $reach + 4 * $dbu}]]
-    } else {
-      lappend segments [list [expr {$x0 + $reach + 4 * $dbu}] $y0 [expr {$x0 + $reach + 4 * $dbu}] [expr {$y0 + $length}]]
+    lappend measured ${name}_${kind}_wire$middle
+
+    # Crossing combs, each tooth across the group, joined by a spine well away from it
+    foreach neighbour [list [expr {$level - 1}] [expr {$level + 1}]] {
+      set cross [$tech findRoutingLayer $neighbour]
+      if {$cross eq "NULL" || $neighbour < 1} continue
+      set step [expr {2 * [track_pitch $cross]}]
+      set segments {}
+      set reach [expr {$group_width + 2 * $dbu}]
+      for {set along 0} {$along <= $length} {incr along $step} {
+        if {$horizontal} {
+          set x [expr {$x0 + $along}]
+          lappend segments [list $x [expr {$y0 - $dbu}] $x [expr {$y0 + $reach + 4 * $dbu}]]
+        } else {
+          set y [expr {$y0 + $along}]
+          lappend segments [list [expr {$x0 - $dbu}] $y [expr {$x0 + $reach + 4 * $dbu}] $y]
+        }
+      }
+      if {$horizontal} {
+        lappend segments [list $x0 [expr {$y0 + $reach + 4 * $dbu}] [expr {$x0 + $length}] [expr {$y0 + $reach + 4 * $dbu}]]
+      } else {
+        lappend segments [list [expr {$x0 + $reach + 4 * $dbu}] $y0 [expr {$x0 + $reach + 4 * $dbu}] [expr {$y0 + $length}]]
+      }
+      draw $block ${name}_${kind}_comb[$cross getName] $cross $segments
     }
-    draw $block ${name}_comb[$cross getName] $cross $segments
+    set y0 [expr {$y0 + 60 * $dbu}]
   }
   set origin [expr {$origin + 250 * $dbu}]
 }
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set measured [lmap name $routing_layers { string cat $name _wire2 }]
 write_spef -nets $measured $out/rc_fit.spef
 
 # SPEF is in pF and ohm; the session counts in kilohm and fF, as the Liberty does.
@@ -209,7 +216,7 @@ set spef [open $out/rc_fit.spef]
 set names {}
 set net ""
 while {[gets $spef line] >= 0} {
-  if {[regexp {^\*(\d+) (\S+)_wire2$} $line -> index name]} { dict set names *$index $name }
+  if {[regexp {^\*(\d+) (\S+)_wire\d$} $line -> index name]} { dict set names *$index $name }
   if {[regexp {^\*D_NET (\S+) (\S+)} $line -> index total]} {
     set net [dict get $names $index]
     set c($net) [expr {$total * 1000.0 / 20.0}]
@@ -224,14 +231,22 @@ while {[gets $spef line] >= 0} {
 close $spef
 
 set fit_file [open $out/rc_fit.txt w]
-puts $fit_file [format "%-6s %12s %12s" layer ohm_per_um fF_per_um]
+puts $fit_file [format "%-6s %12s %12s %12s %12s" layer ohm_per_um fF_per_um lone crowded]
 set rc_file [open $out/rc.tcl w]
+set crowding_file [open $out/crowding.tcl w]
 foreach name $routing_layers {
-  if {![info exists c($name)]} { error "no extraction of $name" }
-  set r($name) [expr {$ohms($name) / 20.0 / 1000.0}]
-  puts $fit_file [format "%-6s %12.4f %12.4f" $name [expr {$r($name) * 1000}] $c($name)]
+  foreach kind {half lone crowded} {
+    if {![info exists c(${name}_$kind)]} { error "no extraction of the $kind $name wire" }
+  }
+  set r($name) [expr {$ohms(${name}_half) / 20.0 / 1000.0}]
+  set c($name) $c(${name}_half)
+  set lone [expr {$c(${name}_lone) / $c($name)}]
+  set crowded [expr {$c(${name}_crowded) / $c($name)}]
+  puts $fit_file [format "%-6s %12.4f %12.4f %12.3f %12.3f" $name [expr {$r($name) * 1000}] $c($name) $lone $crowded]
   puts $rc_file [format "set_layer_rc -layer %s -resistance %.5e -capacitance %.5e" $name $r($name) $c($name)]
+  puts $crowding_file [format "set layer_crowding(%s) {%.4f %.4f}" $name $lone $crowded]
 }
+close $crowding_file
 
 # Vias: neither the rules nor the LEF give cut resistance, so the platform's values stand.
 set platform_rc [open $platform/setRC.tcl]
@@ -256,15 +271,15 @@ close $fit_file
 
 # STAGE MARGINS
 # A setup margin is the wire's share of a path times the error of that stage's wire estimate
-# against extraction. Wires take about 30% of a vclk path here. Placement uses Steiner lengths
-# with mean layers (about 25% off routed wire), the tree adds real clock wires but keeps those
-# estimates (20%), global routing knows layers and detours (10%, the correlation target), and
-# detailed routing is extracted with the sign-off rules, leaving the max-RC corner and coupling
-# (5%). With the 909 ps period this gives 68, 55, 27 and 14 ps.
+# against extraction. Wires take about 30% of a vclk path here. At global routing 90% of the nets
+# over 20 um lie within 21% of OpenRCX (make correlation on the signoff-8 layout). Placement and the
+# tree stage estimate from Steiner lengths with mean layers and cannot do better, so they take 25%,
+# and detailed routing is extracted with the sign-off rules, leaving the max-RC corner and coupling
+# (5%). With the 909 ps period this gives 68, 68, 57 and 14 ps.
 set period 909.0
 set wire_share 0.30
 set margin_file [open $out/margins.tcl w]
-foreach {stage error} {place 0.25 cts 0.20 grt 0.10 drt 0.05} {
+foreach {stage error} {place 0.25 cts 0.25 grt 0.21 drt 0.05} {
   puts $margin_file [format "set setup_margin(%s) %.0f" $stage [expr {$period * $wire_share * $error}]]
 }
 close $margin_file

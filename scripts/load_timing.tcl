@@ -3,6 +3,7 @@ source $::env(SETUP_DIR)/libs.tcl
 foreach lib $lib_slow { read_liberty $lib }
 read_db $::env(CHECK_DB)
 source $::env(SETUP_DIR)/rc.tcl
+source $::env(ESTIMATES_HOOK)
 
 # CONSTRAINTS
 # With the tree built, the constraints count the port budgets from the registers' mean clock
