@@ -14,7 +14,9 @@ dict for {clock figures} [clock_slacks max slow] {
 }
 foreach scene {fast slow} {
   dict for {clock figures} [clock_slacks min $scene] {
-    if {[lindex $figures 2]} { lappend violations "hold $clock at $scene: [lindex $figures 2] endpoints" }
+    if {[lindex $figures 0] < $eco_hold_margin} {
+      lappend violations [format "hold %s at %s: worst %.1f ps, margin %d ps" $clock $scene [lindex $figures 0] $eco_hold_margin]
+    }
   }
 }
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }

@@ -78,7 +78,9 @@ set route_setup_miss 20            ;# ps of setup at the slow corner that routin
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-set eco_hold_margin 3              ;# ps, on extracted parasitics
+# Hold inside a block reads 4 to 6 ps worse in flat timing at the chip's top than in the block
+# alone, so the routed block keeps 8 ps of hold at both corners on extracted parasitics.
+set eco_hold_margin 8              ;# ps, on extracted parasitics
 
 # SCAN
 set scan_chains {vclk {0 13} fclk {14 14} cfg_clk {15 15}}   ;# chains of each clock, first and last

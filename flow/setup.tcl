@@ -54,7 +54,14 @@ close $file
 foreach lib $libs(SS) { read_liberty $lib }
 
 set dont_use {}
+set barred {}
 set synth_only {}
+
+proc bar {rule name} {
+  lappend ::dont_use $name
+  dict lappend ::barred $rule $name
+}
+
 set hold_cells {}
 set clock_buffers {}
 set clock_inverters {}
@@ -70,24 +77,24 @@ foreach cell [get_lib_cells *] {
 
   # Delay cells are for hold repair alone.
   if {[string match HB* $name]} {
-    lappend dont_use $name
+    bar "delay cells, kept for hold repair" $name
     lappend hold_cells $name
     continue
   }
 
   # Weak and wide logic
-  if {$drive < 1.0} { lappend dont_use $name }
-  if {$inputs > 6} { lappend dont_use $name }
+  if {$drive < 1.0} { bar "drive below 1" $name }
+  if {$inputs > 6} { bar "more than six inputs" $name }
 
   # Latches; the clock gates are whole cells and need none.
-  if {[regexp {^D[HL]Lx} $name]} { lappend dont_use $name }
+  if {[regexp {^D[HL]Lx} $name]} { bar "latches" $name }
 
   # Flops without a scan twin: DFFHQx4 has Q where every SDFH has QN.
   if {[regexp {^DFF([HL])(QN?)x([0-9]+)_ASAP7_75t_(\w+)$} $name -> edge output size tag]} {
     set twin [get_lib_cells -quiet SDF${edge}x${size}_ASAP7_75t_$tag]
-    if {$twin eq "" || $output ne "QN"} { lappend dont_use $name } else { lappend flops $name }
+    if {$twin eq "" || $output ne "QN"} { bar "flops without a scan twin" $name } else { lappend flops $name }
   } elseif {[string match DFF* $name]} {
-    lappend dont_use $name
+    bar "flops without a scan twin" $name
   }
 
   # Synthesis maps to plain rising flops of drive 1 to 3; scan comes in after the floorplan.
@@ -111,6 +118,13 @@ write_list $cells_file clock_inverters $clock_inverters
 write_list $cells_file clock_gates $clock_gates
 write_list $cells_file scan_flops [lmap flop $flops { regsub {^DFF([HL])QN} $flop {SDF\1} }]
 puts "cell lists: [llength [lsort -unique $dont_use]] cells barred, [llength $clock_buffers] clock buffers, [llength $clock_inverters] clock inverters"
+set report [open $out/cells_report.txt w]
+puts $report [format "%-36s %6s" rule cells]
+dict for {rule names} $barred { puts $report [format "%-36s %6d" $rule [llength [lsort -unique $names]]] }
+puts $report [format "%-36s %6d" "barred in all" [llength [lsort -unique $dont_use]]]
+puts $report [format "%-36s %6d" "kept for scan only (synthesis)" [llength [lsort -unique $synth_only]]]
+puts $report [format "%-36s %6d" "cells in the libraries" [llength [get_lib_cells *]]]
+close $report
 
 # WIRE RC
 # Each routing layer is fitted by OpenRCX extractions of test sets of parallel wires of 20 um,
