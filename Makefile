@@ -27,7 +27,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(SETUP_DIR)/libs.tcl $(SETUP_DIR)/cells.tcl \
               $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/crowding.tcl $(SETUP_DIR)/margins.tcl $(ESTIMATES_HOOK)
 
-.PHONY: all setup synth floorplan place route final gds views ir signoff place-check picture runs-picture equiv test-checks clean FORCE
+.PHONY: all setup synth floorplan place route final gds views ir signoff place-check picture runs-picture unit-picture equiv test-checks clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -181,6 +181,14 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 runs-picture: $(FLOW_DIR)/final.odb flow/route_picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=runs/final.png $(OPENROAD) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail $(FLOW_DIR)/route_picture.log; exit 1; }
 	@test -s runs/final.png
+
+# The floorplan by unit, committed under runs/ for the README.
+unit-picture: $(FLOW_DIR)/final.odb flow/unit_picture.py flow/settings.tcl
+	lefs=$$(echo 'source $(SETUP_DIR)/libs.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lef]' | tclsh); \
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=$(FLOW_DIR)/final.def -rd "lefs=$$lefs" -rd settings=flow/settings.tcl \
+	  -rd output=runs/placement.png -rd small_output=runs/placement_small.png \
+	  -r flow/unit_picture.py > $(FLOW_DIR)/unit_picture.log 2>&1 || { tail $(FLOW_DIR)/unit_picture.log; exit 1; }
+	@tail -3 $(FLOW_DIR)/unit_picture.log
 
 clean:
 	rm -rf $(FLOW_DIR)
