@@ -115,17 +115,46 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds flow/layout_picture.py
 	  -r flow/layout_picture.py > $(FLOW_DIR)/final_picture.log 2>&1 || { tail $(FLOW_DIR)/final_picture.log; exit 1; }
 
 # HAND-OFF VIEWS
-# One session a corner, so that each Liberty view holds its own corner's delays alone.
+# One session a corner, so that each Liberty view holds its own corner's delays alone, one a mode for
+# its constraints, and one for the abstract and the netlist.
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
 VIEWS_DIR = $(FLOW_DIR)/views
-views: $(VIEWS_DIR)/dei_top.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dei_top_$(corner).lib)
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/dei_top,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+views: $(VIEW_FILES)
 $(VIEWS_DIR)/dei_top.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS_DIR)/dei_top_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/dei_top.lef $(VIEWS_DIR)/dei_top.v &: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=constraints/func.sdc $(RUN_PNR) flow/views.tcl \
+	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) $(RUN_PNR) flow/views.tcl \
+	  > $(VIEWS_DIR)/views_abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_abstract.log; exit 1; }
+$(VIEWS_DIR)/dei_top_%.lib $(VIEWS_DIR)/dei_top_%.spef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=constraints/func.sdc $(RUN_PNR) flow/views.tcl \
 	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+# The port budgets count from the routed tree, so each mode is written with the slow parasitics.
+$(VIEWS_DIR)/dei_top_%.sdc: $(VIEWS_DIR)/dei_top_slow.spef flow/views.tcl $(FLOW_COMMON)
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=constraints/$*.sdc $(RUN_PNR) flow/views.tcl \
+	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+# View checks: each fails when it cannot run, and test-views-check runs each on the views and on
+# bad cases made from them. Results go to build/views-check.
+VIEW_CHECKS = views-check-lef views-check-liberty views-check-netlist
+.PHONY: views-check test-views-check $(VIEW_CHECKS)
+$(VIEW_CHECKS) test-views-check: export VIEWS_CHECK_DIR := $(abspath build/views-check)
+$(VIEW_CHECKS) test-views-check: export RUN_PNR := $(RUN_PNR)
+$(VIEW_CHECKS) test-views-check: export OPENROAD := $(OPENROAD)
+views-check: $(VIEW_CHECKS)
+views-check-lef: $(VIEWS_DIR)/dei_top.lef $(VIEWS_DIR)/dei_top.v
+	scripts/check_views.sh lef $(VIEWS_DIR)
+views-check-liberty: $(FLOW_DIR)/final.odb $(filter %.lib %_slow.spef %_func.sdc,$(VIEW_FILES))
+	scripts/check_views.sh liberty $(VIEWS_DIR) $(FLOW_DIR)/final.odb
+views-check-netlist: $(VIEWS_DIR)/dei_top.v
+	scripts/check_views.sh netlist $(VIEWS_DIR)
+test-views-check: $(FLOW_DIR)/final.odb $(VIEW_FILES)
+	tests/check_views.sh $(VIEWS_DIR) $(FLOW_DIR)/final.odb
 
 # STATIC DROP
 # The final grid against the drop limit, fed at the bumps' footprints on the M9 straps. The same

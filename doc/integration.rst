@@ -124,3 +124,104 @@ The block has 16 scan chains with ``scan_en`` common to all: chains 0 to 13 on
 vclk (801 or 802 flip-flops), chain 14 on fclk (576) and chain 15 on cfg_clk
 (879). ASAP7's scan flip-flop has only an inverting output, so a chain of odd
 length inverts its pattern. Shift runs at 200 MHz on all three clocks.
+
+Hand-off views
+--------------
+
+Every view is written from the final layout of one run and carries that
+run's figures. ``make views`` builds them all into ``build/flow/views/``, and
+each file can be made alone by its path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Command
+     - Run
+   * - GDS
+     - ``dei_top.gds``
+     - ``make build/flow/views/dei_top.gds``, a copy of the merged GDS
+     - signoff-10
+   * - LEF abstract
+     - ``dei_top.lef``
+     - ``make build/flow/views/dei_top.lef``
+     - signoff-10
+   * - Liberty at the slow, typical and fast corners
+     - ``dei_top_slow.lib``, ``dei_top_typical.lib``, ``dei_top_fast.lib``
+     - ``make build/flow/views/dei_top_slow.lib``, and so on
+     - signoff-10
+   * - Final netlist
+     - ``dei_top.v``
+     - ``make build/flow/views/dei_top.v``, with the abstract
+     - signoff-10
+   * - SPEF per corner
+     - ``dei_top_slow.spef``, ``dei_top_typical.spef``, ``dei_top_fast.spef``
+     - written with the Liberty view of the same corner
+     - signoff-10
+   * - Constraints of the functional and shift modes
+     - ``dei_top_func.sdc``, ``dei_top_shift.sdc``
+     - ``make build/flow/views/dei_top_func.sdc``, and the same for shift
+     - signoff-10
+
+The abstract blocks every layer that the block uses over the whole outline,
+M1 to M7 and the M8 and M9 mesh, so the top routes nothing across the block.
+The pins stand on the edges of the pin table above, on M4 at the west and east
+edges and on M5 at the south and north edges. The supply pins are the M9
+straps.
+
+Each Liberty view holds the one cell ``dei_top`` and is written in a session
+of its own corner, from the functional constraints without their driving
+cells, so that the top's own drivers set the input slews. Its setup and hold
+figures include the 5% OCV derate of the constraints, and its clock-to-output
+delays do not, so the top must derate the cell as the block's constraints do.
+An output's pin capacitance is the wire inside the block, and its load tables
+start at that value. Some ports have fewer arcs by design:
+
+- ``scan_en`` has none, since the functional mode holds it at 0.
+- ``scan_in`` has hold arcs only. ``scan_out`` keeps its clock-to-output arcs,
+  but the functional mode holds it to no setup budget.
+- ``vclk_rst_n`` and ``cfg_rst_n`` have setup arcs and no hold arcs. Their
+  bound is the 909 ps maximum delay without clock latency, which the model
+  cannot express, so the top must keep that constraint.
+
+The three SPEF files are alike, because the kit has one set of extraction
+rules. The constraints of each mode are those that the layout was signed off
+with, driving cells and loads included. Each port budget names the register
+nearest the mean clock arrival of the routed tree as its reference pin, so the
+files stand alone, without the sign-off command's procedures. The shift
+constraints run all three clocks at 200 MHz with ``scan_en`` held at 1.
+
+We check the views with ``make views-check``, and ``make test-views-check``
+runs the same checks on bad copies of the views and expects each to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What must hold
+   * - ``views-check-lef``
+     - Every port of the netlist is on the edge that the pin table gives, on
+       that edge's layer. Ports that the table names only in words (the
+       resets) take their edge from the flow's pin constraints, which must
+       agree with the table wherever both name a port. M1 to M7 are
+       obstructed over the whole outline.
+   * - ``views-check-liberty``
+     - Every view has the arcs above. The slow view's setup and
+       clock-to-output figures agree within 5 ps with a report of the final
+       layout at the slow corner, with the extracted slow SPEF and the
+       functional constraints without driving cells. Every clock-to-output is
+       longest in the slow view and shortest in the fast one.
+   * - ``views-check-netlist``
+     - The netlist defines ``dei_top`` alone and links in OpenROAD with the
+       kit's LEF and typical Liberty and the macro's views, and every cell has
+       a Liberty view.
+
+The Liberty figures are taken at zero input slew and the constraints' 4 fF
+load, and the clock-to-output with the 5% late derate, as a top with the same
+constraints would take them. Setup then agrees to within rounding. The
+clock-to-output differs by the model's linear interpolation between its load
+points, which the change of slope across the tables puts at about 1 ps. The
+faults that the check is for, a view of another corner or another layout or a
+derate left out or counted twice, move a figure by at least 5% of the shortest
+clock-to-output, about 14 ps. The tolerance of 5 ps lies between the two.
