@@ -608,6 +608,14 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# BENCHES
+
+# The root clock gate is watched from inside the design, which the main bench may not do.
+[[extra_bench]]
+top = "dei_gate_tb"
+files = ["tb/dei_model.sv", "tb/dei_pictures.sv", "tb/dei_gate_tb.sv"]
+plusargs = ["+test=gate", "+test=comb"]
+
 # MACROS
 
 [[macro]]
