@@ -45,6 +45,22 @@ two agree within 25 ps. ``make correlation`` measures both on
      - 
      - 
      - 
+   * - The place-and-route tool's rules forecast, with the fitted
+       per-layer values marked as fitted and each layer's lone and crowded
+       factors from OpenRCX test structures, used by every stage of a
+       complete layout (``ESTIMATE_MODEL=crowding``)
+     - 4,190
+     - 22.4%
+     - 1.213
+     - 0.95 to 1.49
+     - 69.7 against 88.0 ps (passes)
+   * - The fitted per-layer values on the layout of the same commit, with the
+       global-route margin derived from its measured error (``ESTIMATE_MODEL=fitted``)
+     - 4,176
+     - 58.7%
+     - 1.003
+     - 0.80 to 1.21
+     - 80.5 against 86.0 ps (passes)
 
 The check compares like with like: both sides are wire capacitance alone
 (``PIN_CAP NONE``), both include coupling, and every net is matched. The
@@ -94,3 +110,75 @@ extracted capacitance per um only at 0.61, and with the estimate's error at
 -0.21, so scaling by it moves the figure from 59.6% to 60.0%. The coupling
 that decides the error is set by the detailed router's choice of tracks,
 which the global route does not hold.
+
+Fifth attempt: an estimate that knows each net's crowding
+---------------------------------------------------------
+
+The place-and-route tool can forecast extraction from the kit's rules, and
+then scales each layer's fitted capacitance between a factor for a lone wire
+and one for a crowded wire, by how crowded it judges each net's route. The
+set-up script now extracts, beside the half-full test set that gives the
+fitted values, a lone wire and five wires on adjacent tracks on every layer,
+and writes their capacitance over the fitted value as the layer's factors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Lone
+     - 0.960
+     - 0.922
+     - 0.947
+     - 0.907
+     - 0.983
+     - 0.895
+     - 0.992
+   * - Crowded
+     - 1.914
+     - 1.545
+     - 1.725
+     - 1.611
+     - 1.777
+     - 1.774
+     - 1.741
+
+A complete layout with this model in placement, the tree and global routing
+(``make final FLOW_DIR=build/flow_crowding ESTIMATE_MODEL=crowding``, then
+``make correlation`` on it) gives 22.4% of 4,190 nets. The estimate is 21%
+high on the median, and its spread (0.95 to 1.49) is no narrower than the
+fitted values' (0.80 to 1.21). The vclk WNS at global route is 18.4 ps below
+the extracted one, against 5.6 ps with the fitted values.
+
+We looked for the cause on the global routes of the fitted layout, by
+estimating with one layer's factors changed at a time:
+
+- The tool's crowding weight of a net lies between 0.25 and 0.41 (median
+  0.32) on every layer, and correlates at 0.19 with the ratio of extraction
+  to the plain estimate. It follows the global router's demand, not the
+  tracks that the detailed router later gives the neighbours.
+- With the factors fitted per layer by least squares on half of the nets
+  (seed 1), the other half reaches 62.6%, against 61.0% with the fitted
+  values alone on the same half. The linear map that fits best over all the
+  nets reaches 61.6%.
+- The rules forecast alone, without the fitted values, gives 47.9% (median
+  1.082), and 55.2% with the tool's older extraction engines.
+- The structures' own factors are sensitive to where a wire lies against the
+  crossing layers' tracks. Shifting the horizontal layers' test sets by 7 um
+  moves M2's lone factor from 0.92 to 0.77 and its half-full value by 14%.
+  The set-up keeps the earlier positions, so the fitted values are unchanged.
+
+So the fifth attempt confirms the cause found before: the coupling that
+decides a net's capacitance is set by the detailed router's choice of tracks,
+and the global route's crowding does not foretell it. The flow keeps the
+fitted values (``ESTIMATE_MODEL=fitted``). The setup margin of global routing
+is now derived from the measured error instead of the target: 90% of the long
+nets lie within 21% of extraction, which at a wire share of 30% of the 909 ps
+period gives 57 ps. ``make stage-margins`` on the new layout finds none of
+26,259 endpoints that meet the tree stage's margin and fail after extraction.
