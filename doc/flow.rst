@@ -1,0 +1,318 @@
+Crete-DEI flow release
+======================
+
+Crete-DEI is the first block taken through the production flow for ASAP7 at
+1.1 GHz, and the flow that built it is released for the partitions that
+follow. It takes a block from RTL to a signed-off GDS and hand-off views with
+one ``make`` call. The flow lives in ``flow/`` (set-up and stage scripts, and
+the block's settings in ``flow/settings.tcl``), ``constraints/`` (one SDC a
+mode), the ``Makefile`` and ``tools/``, which holds every line that names a
+particular synthesis, layout or equivalence tool. This note is for the owner
+of the next partition: what the flow derives by itself, what each stage does,
+what a partition must bring, and how far its estimates can be trusted.
+
+Set-up
+------
+
+``flow/setup.tcl`` runs first and reads the kit as installed: the NLDM
+Liberty of every cell family at SS, FF and TT for the threshold voltages of
+``FLAVOURS`` (LVT, RVT, SLVT), the technology and cell LEFs, the macro's LEF
+and Liberty, the OpenRCX rules of the platform, its track definitions and its
+via resistances. It only removes cells and tightens values, and it writes
+everything to ``build/flow/setup/``, so a new kit release is taken up by
+running it again.
+
+Cell lists. The rules and the number of the 606 library cells that each one
+bars from synthesis and repair (``cells_report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Cells barred
+     - Reason
+   * - Drive below 1
+     - 171
+     - weak logic
+   * - More than six inputs
+     - 63
+     - wide logic
+   * - Latches
+     - 18
+     - the clock gates are whole cells and need none
+   * - Flops without a scan twin
+     - 9
+     - every flop becomes a scan flop after the floorplan, and ASAP7's
+       scan flops have QN alone
+   * - Delay cells
+     - 12
+     - freed for hold repair alone
+   * - All rules
+     - 249
+     -
+
+The 36 scan and falling-edge flops are also kept out of synthesis, which maps
+to plain rising flops. The scan flops come in at the scan swap.
+Clock buffers and inverters are those of drive 4 and more in the first flavour,
+and clock gates are the ICG cells of every drive.
+
+Wire RC. Each routing layer is fitted to OpenRCX with the kit's rules on a test
+set of five parallel 20 um wires at every second track, between crossing combs
+at every second track on the layers below and above. The middle wire's total
+capacitance, ground and coupling, and its resistance per um are the layer's
+value. A lone wire and five wires on adjacent tracks give each layer's
+crowding factors, which only the crowding estimate model reads. Vias keep the
+platform's resistance, because neither the rules nor the LEF give one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ohm/um
+     - fF/um
+     - Lone
+     - Crowded
+   * - M1
+     - 31.3
+     - 0.126
+     - 0.96
+     - 1.91
+   * - M2
+     - 29.7
+     - 0.148
+     - 0.92
+     - 1.55
+   * - M3
+     - 31.3
+     - 0.133
+     - 0.95
+     - 1.73
+   * - M4
+     - 18.1
+     - 0.160
+     - 0.91
+     - 1.61
+   * - M5
+     - 19.0
+     - 0.143
+     - 0.98
+     - 1.78
+   * - M6
+     - 11.9
+     - 0.145
+     - 0.90
+     - 1.77
+   * - M7
+     - 12.5
+     - 0.153
+     - 0.99
+     - 1.74
+
+Before layers are assigned, estimates take the mean of M2 and M4 for
+horizontal wires and of M3 and M5 for vertical ones. Clock wires take M5.
+
+Stage margins. A stage's setup margin is the wire's share of a path times the
+error of that stage's wire estimate against extraction. Wires are about 30% of
+a vclk path. At global routing 90% of the nets over 20 um lie within 21% of
+extraction, as measured by ``make correlation``. Placement and the tree stage
+use Steiner lengths and mean layers, which cannot do better, so they take 25%.
+Detailed routing is extracted with the sign-off rules and keeps 5% for the
+corner and coupling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Estimate error
+     - Setup margin at 909 ps
+   * - Placement
+     - 25%
+     - 68 ps
+   * - Clock tree and its repair
+     - 25%
+     - 68 ps
+   * - Global routing
+     - 21% (measured)
+     - 57 ps
+   * - Detailed routing, extracted
+     - 5%
+     - 14 ps
+
+Hold is repaired to 10 ps on estimates and to 8 ps on extracted parasitics at
+both corners. The 8 ps cover the 4 to 6 ps by which hold inside a block reads
+worse in flat timing at the chip's top than in the block alone.
+
+Stages
+------
+
+Each stage reads the database of the one before, writes its own database and
+DEF under ``build/flow/``, and runs again only when the content of its inputs
+changes. Settings are named as they stand in ``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Reads, writes
+     - Settings
+   * - Synthesis
+     - ``tools/synth.tcl``
+     - RTL, functional SDC; ``synth/synth.v``
+     - cell lists of the set-up
+   * - Floorplan
+     - ``flow/floorplan.tcl``
+     - netlist; ``floorplan``
+     - ``core_width``, ``core_height``, ``die_margin``, ``macro_stores``,
+       ``macro_channel``, ``macro_halo``, ``channel_mouth``
+   * - Scan swap
+     - ``flow/scan_swap.tcl``
+     - ``floorplan``; ``scan_swap``
+     - scan flops of the set-up
+   * - Pins
+     - ``flow/pins.tcl``
+     - ``scan_swap``; ``pins``
+     - ``pin_layer_horizontal``, ``pin_layer_vertical``
+   * - Taps
+     - ``flow/taps.tcl``
+     - ``pins``; ``taps``
+     - ``tap_distance``
+   * - Power grid
+     - ``flow/grid.tcl``
+     - ``taps``; ``grid``
+     - ``grid_straps``, ``power_layers``
+   * - Global placement
+     - ``flow/global_place.tcl``
+     - ``grid``; ``global_place``
+     - ``place_density``
+   * - Scan stitch
+     - ``flow/scan_stitch.tcl``
+     - ``global_place``; ``scan_stitch``
+     - ``scan_chains``, ``scan_band``
+   * - Placement and repair
+     - ``flow/place.tcl``
+     - ``scan_stitch``; ``place``
+     - placement margin
+   * - Clock tree
+     - ``flow/cts.tcl``
+     - ``place``; ``cts``
+     - ``clock_root_buffer``, ``clock_leaf_buffer``, ``macro_clock_buffer``,
+       ``clock_cluster_size``, ``clock_cluster_diameter``
+   * - Repair after the tree
+     - ``flow/cts_repair.tcl``
+     - ``cts``; ``cts_repair``
+     - tree margin, ``hold_margin``, ``scan_enable_fanout``
+   * - Global routing
+     - ``flow/global_route.tcl``
+     - ``cts_repair``; ``global_route``
+     - ``route_adjustments``, global-route margin, ``route_setup_miss``
+   * - Detailed routing
+     - ``flow/detail_route.tcl``
+     - ``global_route``; ``detail_route`` and its SPEF
+     - ``signal_layers``, ``fill_cells``
+   * - ECO
+     - ``flow/eco.tcl``
+     - ``detail_route``; ``eco``
+     - ``eco_hold_margin``
+   * - Final
+     - ``flow/final.tcl``
+     - ``eco``; ``final``, ``final.v``, SPEF per corner, reports
+     - detailed-route margin
+   * - GDS
+     - ``flow/merge_gds.py``
+     - ``final.def``; ``final.gds``
+     - cell GDS of each flavour
+   * - Views
+     - ``flow/views.tcl``
+     - ``final``; ``views/``
+     - one session a corner and a mode
+   * - Extraction
+     - ``scripts/extract.tcl``
+     - ``final.def``; ``build/checks/extraction/final.spef``
+     - the kit's rules
+
+The stages after placement time the slow and the fast corner together, so
+that setup and hold are repaired at once, and write the same report
+(``STAGE_report.txt``). Every stage sources ``tools/estimates.tcl`` after the
+set-up's RC values. Global routing stops the flow when setup misses by more
+than ``route_setup_miss`` (20 ps), since detailed routing and the ECO close a
+few picoseconds at most. The ECO stage repairs the routed database only where
+something violates or hold is under its margin, keeps every unchanged cell in
+place and routes again only the nets of new or changed cells.
+
+What a partition brings
+-----------------------
+
+A new partition keeps the set-up, the stage scripts and ``tools/``, and
+brings its own:
+
+- RTL, with SRAMs, clock gates and synchronizers behind wrappers, and the
+  file list in ``design.json``;
+- outline (``core_width``, ``core_height``), fixed at its RTL freeze from the
+  synthesized area at its chosen starting utilization;
+- macro placement: ``macro_stores`` and the placement rules in
+  ``flow/floorplan.tcl``, which are written for this block's two macro rows;
+- pin placement by interface in ``flow/pins.tcl``;
+- grid pitches and widths in ``grid_straps``, checked against its own current
+  density, and the bump positions for the drop analysis;
+- constraints by mode: clocks and uncertainties, port budgets, derates and
+  exceptions with written reasons (``constraints/``);
+- scan chains by clock (``scan_chains``) and their ports.
+
+The block's own choices rather than the flow's are the outline, the macro
+and pin placement, ``place_density`` (0.62), ``route_adjustments`` (0.25),
+the tree's buffers and cluster sizes, and the grid's pitches. The cell rules,
+the RC fit, the stage margins and the hold margins are the flow's, and a
+partition should change them only with a measurement of its own.
+
+Measured flow results
+---------------------
+
+The specification asks for two measured results of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Target
+     - Measured
+     - Run
+   * - Global-route wire capacitance against OpenRCX, nets over 20 um
+     - within 10% for 90%
+     - **58.7%** (missed)
+     - ``make correlation``, layout of commit 18fef85
+   * - vclk WNS at global route against extraction
+     - within 25 ps
+     - 5.6 ps
+     - ``make correlation``, layout of commit 18fef85
+   * - Endpoints that meet the tree stage's margin and fail after extraction
+     - none
+     - none of 26,259
+     - ``make stage-margins``, layout of commit 18fef85
+
+The capacitance target is missed. The estimate is right on the median (1.003)
+but each net's coupling spreads it from 0.80 to 1.21, because the coupling is
+set by the detailed router's choice of tracks, which the global route does not
+hold. Five attempts are recorded in ``runs/correlation.rst``. The best is
+60.0% on held-out nets, and the place-and-route tool's own crowding forecast
+gave 22.4%. Timing does not suffer from the spread, since the errors of a
+path's nets partly cancel: the vclk WNS agrees within 5.6 ps. A partition
+that takes this flow should therefore trust global-route timing and its 57 ps
+margin, but not a single net's capacitance.
+
+Known limits
+------------
+
+- The kit has one set of OpenRCX rules, so the slow and the fast SPEF are the
+  same parasitics and only the cells change between corners.
+- The macro has a typical view only. Its delays carry a 10% derate at both
+  corners, and every figure through a macro is an estimate.
+- The synthesis script, the layout tool's estimate hook, the clock tree's
+  skew bound and the equivalence job stand in ``tools/`` and hold options of
+  those tools alone. A change of tool means rewriting them.
+- The crosstalk of a net is not analysed. Setup and hold are timed with
+  coupling capacitance grounded.
+- The drop analysis is static, with a uniform switching activity of 0.2
+  transitions per vclk cycle instead of the workload's.
+- The GDS of the macros is empty, since the kit ships none, and DRC and LVS
+  therefore stop at their outlines.
