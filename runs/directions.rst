@@ -47,5 +47,5 @@ multiplexer, with 580 ps of slack into the output register after the change.
 Merging two film-blend stages was ruled out, because the blend stage alone is
 within 10 ps of the clock at synthesis.
 
-The bench passes at 3, 5 and 7 (Poppy, every run), with a latency of 18
+The bench passes at 3, 5 and 7 (the simulator, every run), with a latency of 18
 cycles and a largest line of 993 cycles at 5 and 994 at 7.
