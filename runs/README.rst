@@ -129,6 +129,34 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - SIGNOFF PASS; figures file renewed from this layout
+   * - ``crowding``
+     - 18fef85, ``ESTIMATE_MODEL=crowding``
+     - final, extracted; ``make correlation``
+     - +76.4 (flow report)
+     - 0
+     - +6.5 (flow report)
+     - 0
+     - 0 router markers
+     - 48,318 instances; correlation 22.4%, the fifth attempt
+   * - ``pre10``
+     - b4fb765 and the gate testbench, working checkout
+     - sign-off without the function checks
+     - +83.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - all 23 checks run pass; goals had no bench figures in this run
+   * - ``signoff-10``
+     - 15ac680, clean checkout
+     - ``make signoff``
+     - +83.5
+     - 0
+     - +10.4
+     - 0
+     - 0 (router markers 0)
+     - 49,793 instances; 7,939.8 um2; SIGNOFF PASS; correlation check fails
+       (59.1%)
 
 Records:
 
@@ -136,11 +164,18 @@ Records:
 - ``place.rst``: placed timing of ``place-d7``, the worst paths by group and the
   one-cycle line-store read.
 - ``signoff.rst``: the first whole sign-off runs, their failures and fixes.
-- ``correlation.rst``: the global-route capacitance target, which is missed.
-- ``mutants.rst``: the five mutants that survive the bench, and why.
+- ``correlation.rst``: the global-route capacitance target, which is missed,
+  and its five attempts.
+- ``mutants.rst``: the five mutants that survived the main testbench, and the
+  gate testbench that catches them.
 - ``review2.rst``: the bench runs of the second review, before and after the
   RTL change, and the checks seen to fail.
+- ``signoff-10.rst``: the closure run, with the line-store read from the
+  extracted layout and the hold cells by endpoint class.
 - ``signoff_excerpt.txt``: the verdict lines of the last whole sign-off
-  (signoff-8).
+  (signoff-10).
 - ``final.png``: the final layout, drawn by ``flow/route_picture.tcl``
   (``make runs-picture``).
+- ``placement.png`` and ``placement_small.png``: the final placement coloured
+  by unit, with the macros labelled by store, drawn by ``flow/unit_picture.py``
+  (``make unit-picture``).

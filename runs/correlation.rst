@@ -182,3 +182,7 @@ is now derived from the measured error instead of the target: 90% of the long
 nets lie within 21% of extraction, which at a wire share of 30% of the 909 ps
 period gives 57 ps. ``make stage-margins`` on the new layout finds none of
 26,259 endpoints that meet the tree stage's margin and fail after extraction.
+
+The closure run ``signoff-10`` (commit 15ac680, with the 8 ps hold floor of
+the ECO stage) gives 59.1% of 4,162 nets (14 nets changed after global
+routing), median 1.001, 0.80 to 1.21, and the vclk WNS within 5.6 ps.
