@@ -279,18 +279,18 @@ The specification asks for two measured results of the flow.
      - Run
    * - Global-route wire capacitance against OpenRCX, nets over 20 um
      - within 10% for 90%
-     - **58.7%** (missed)
-     - ``make correlation``, layout of commit 18fef85
+     - **59.1%** (missed)
+     - ``make correlation``, run signoff-10
    * - vclk WNS at global route against extraction
      - within 25 ps
      - 5.6 ps
-     - ``make correlation``, layout of commit 18fef85
+     - ``make correlation``, run signoff-10
    * - Endpoints that meet the tree stage's margin and fail after extraction
      - none
      - none of 26,259
-     - ``make stage-margins``, layout of commit 18fef85
+     - ``make stage-margins``, run signoff-10
 
-The capacitance target is missed. The estimate is right on the median (1.003)
+The capacitance target is missed. The estimate is right on the median (1.001)
 but each net's coupling spreads it from 0.80 to 1.21, because the coupling is
 set by the detailed router's choice of tracks, which the global route does not
 hold. Five attempts are recorded in ``runs/correlation.rst``. The best is

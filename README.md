@@ -10,62 +10,77 @@ pair to the scaler. It is implemented flat on ASAP7 at 1.1 GHz with nine
 256x64 macros (eight for the line stores, one for the motion history), as
 the first block taken through the production flow.
 
-![Final layout](runs/final.png)
+![Placement by unit](runs/placement_small.png)
 
-Status
-------
-
-The RTL was frozen at commit 2f0c4ec (`DIRECTIONS` = 7). A second review of
-the plan then led to one reviewed change (commit cfd64ef: a commit written
-during a vclk reset is now loaded when the reset ends), four new bench runs
-and a fixed outline in the flow's settings. The whole sign-off command gives
-**SIGNOFF PASS** on the routed layout (run `signoff-8`, `make signoff` on
-commit b4b8e47, 29 checks passed), and every figure below comes from that run
-unless its row names another. Later commits change only the bench and the
-documents; on commit 2607679 the sign-off command's function checks and gate
-simulation pass on the same layout. Run records are in [runs/](runs/).
-
-One measured flow result of the specification is missed and stands in
-[signoff/pending](signoff/pending): only 59.6% of the nets over 20 um have a
-global-route capacitance within 10% of extraction, against 90%. Three fits
-missed it, for the cause given in [runs/correlation.rst](runs/correlation.rst),
-so the flow release does not yet hold both of its measured results.
-
-Closed: specification and interface, RTL of every unit, reference model and
-bench (12 runs, 100% of lines, 99.2% of branches, 90% of mutants), the five
-cases of the second review (DMA line index by parity, crossing resets, root
-gate, history store; [runs/review2.rst](runs/review2.rst)), constraints by
-mode, synthesis, floorplan, grid, scan, clock trees, routing, ECO stage, GDS,
-hand-off views, the project's checks, CI.
-Open: the correlation target. The DMA's line addressing by parity is part of
-the interface (see the integration notes) and must be met by the video DMA.
+The picture shows the final placement coloured by unit. The F(n) store lines
+the north edge and the F(n-2) store the south edge at the west, and the
+history store stands beside F(n) ([larger](runs/placement.png),
+[routed layout](runs/final.png)).
 
 Targets and results
 -------------------
 
+Every figure comes from run `signoff-10` (`make signoff` from a clean checkout
+of commit 15ac680) unless its row names another.
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| vclk setup, SS, 5% OCV, extracted | 909 ps, slack >= 0 | +83.1 ps | signoff-8 |
-| fclk and cfg_clk setup | slack >= 0 | +208.3 ps, +666.1 ps | signoff-8, final report |
-| Hold, FF and SS | slack >= 0 | +9.0 ps (FF), +24.3 ps (SS) | signoff-8 |
-| Scan shift at 200 MHz, 16 chains | slack >= 0, chains shift | +534.3 ps; 16 chains pass | signoff-8; `make scan-sim` |
-| Instances | about 50,000 plus nine macros | 48,343 plus nine macros | signoff-8, final report |
-| Outline | 1.3:1 at 53% starting utilization | core 175.01 x 133.92 um; 53.0% at floorplan, 60.5% final | signoff-8 |
-| Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7 | signoff-8 |
-| SLVT share | at most 35% of instances | 2.6% | `make clock-report`, signoff-8 layout |
-| Port registers (ASAP7) | within 30 ps of the mean | 8.5 ps | signoff-8 |
-| Static drop per rail, 2.5 mW a macro | at most 2.5% | 1.42% (9.93 mV) | signoff-8 |
-| Line-store read to window head | one cycle | +348.5 ps at placement | place-d7 |
-| Latency, input to output register | 18 cycles | 18 | bench, signoff-8 |
-| Largest line, 1,920 pixels | at most 1,024 cycles | 994 | bench, signoff-8 |
-| Global-route capacitance | within 10% for 90% of nets over 20 um | **59.6%** | `make correlation`, signoff-8 layout |
-| vclk WNS, global route against extracted | within 25 ps | 3.4 ps | `make correlation`, signoff-8 layout |
-| Stage margins | none met after CTS and failing after extraction | none of 26,259 | `make stage-margins`, signoff-8 layout |
-| DRC and LVS | clean | 0 violations, LVS pass | signoff-8 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | signoff-8 |
+| vclk setup, SS, 5% OCV, extracted | 909 ps, slack >= 0 | +83.5 ps | signoff-10 |
+| fclk and cfg_clk setup | slack >= 0 | +199.6 ps, +664.9 ps | signoff-10, final report |
+| Hold, FF and SS | slack >= 0 | +10.4 ps (FF), +25.2 ps (SS) | signoff-10 |
+| Scan shift at 200 MHz, 16 chains | slack >= 0, chains shift | +536.6 ps; 16 chains pass | signoff-10; `make scan-sim` |
+| Instances | about 50,000 plus nine macros | 49,793 plus nine macros | signoff-10, final report |
+| Outline | 1.3:1 at 53% starting utilization | core 175.01 x 133.92 um; 53.0% at floorplan, 60.8% final | signoff-10 |
+| Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7 | signoff-10 |
+| SLVT share | at most 35% of instances | 1.9% | `make clock-report`, signoff-10 |
+| Port registers (ASAP7) | within 30 ps of the mean | 9.5 ps | signoff-10 |
+| Static drop per rail, 2.5 mW a macro | at most 2.5% | 1.40% (9.80 mV) | signoff-10 |
+| Line-store read to window head | one cycle | +314.5 ps at SS, extracted | signoff-10, final report |
+| Latency, input to output register | 18 cycles | 18 | bench, signoff-10 |
+| Largest line, 1,920 pixels | at most 1,024 cycles | 994 | bench, signoff-10 |
+| Global-route capacitance | within 10% for 90% of nets over 20 um | **59.1%** | `make correlation`, signoff-10 |
+| vclk WNS, global route against extracted | within 25 ps | 5.6 ps | `make correlation`, signoff-10 |
+| Stage margins | none met after CTS and failing after extraction | none of 26,259 | `make stage-margins`, signoff-10 |
+| DRC and LVS | clean | 0 violations, LVS pass | signoff-10 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | signoff-10 |
 
 Figures through the macros rest on their typical-only timing view and are
 estimates.
+
+Release 1.0
+-----------
+
+The figures of this release come from commit 15ac680 (run `signoff-10`).
+Later commits change only documents, CI's tool list and records, and
+[runs/release-1.0.rst](runs/release-1.0.rst) records the sign-off of the
+release commit itself.
+
+**The block is not signed off on both measured flow results.** The sign-off
+command gives SIGNOFF PASS, and the vclk WNS at global route agrees with
+extraction within 5.6 ps, but the global-route capacitance lies within 10% of
+extraction for 59.1% of the nets over 20 um, against 90%. Five attempts are
+recorded in [runs/correlation.rst](runs/correlation.rst). The cause is each
+net's coupling, which the detailed router's choice of tracks sets and no
+estimate at global route foretells.
+
+Closed: specification and interface; RTL of every unit, frozen at commit
+2f0c4ec with one reviewed change (cfd64ef); reference model and two
+testbenches (12 runs of the main one, 100% of lines, 99.2% of branches; the
+gate testbench catches every mutant drawn, 100% and 100%); constraints by
+mode; synthesis, floorplan, grid, scan, clock trees, routing, ECO stage, GDS;
+hand-off views with their checks ([doc/integration.rst](doc/integration.rst));
+the flow release note ([doc/flow.rst](doc/flow.rst)); the project's checks; CI.
+
+Open, each with its row in [signoff/pending](signoff/pending):
+
+| Item | Figure | Run |
+|---|---|---|
+| Global-route capacitance correlation | 59.1% of 4,162 nets within 10%, target 90% | `make correlation`, signoff-10 |
+
+Also open, outside the pending list: the DMA's line addressing by parity is
+part of the interface and must be met by the video DMA; bit 21 of `FIELD_CP`
+is never set by a test; at a release only the main testbench counts for the
+mutants check (90% and 90%).
 
 Building and testing
 --------------------
@@ -80,12 +95,16 @@ and the early sign-off run on the placed layout.
 |---|---|
 | `make place` | set-up, synthesis, floorplan, grid, placement, scan stitch |
 | `make route`, `make final`, `make gds` | clock tree, routing, ECO, final layout and GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make views-check`, `make test-views-check` | the views as an integrator reads them, and the same checks on bad copies |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project checks |
 | `make project-checks` | reset and scan simulations, clock report, correlation, stage margins, drop cross-check |
+| `make runs-picture`, `make unit-picture` | the pictures under `runs/` |
 
 Each stage saves a database and a DEF under `build/flow/` and is redone only
-when the content of its inputs changes.
+when the content of its inputs changes. `ESTIMATE_MODEL=crowding` builds with
+the place-and-route tool's crowding forecast instead of the fitted wire values
+(use its own `FLOW_DIR`).
 
 Tools
 -----
@@ -100,6 +119,7 @@ Documents
 
 - [doc/spec.rst](doc/spec.rst): the specification, with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, registers and outcomes where requests meet
-- [doc/integration.rst](doc/integration.rst): integration notes
+- [doc/integration.rst](doc/integration.rst): integration notes and hand-off views
+- [doc/flow.rst](doc/flow.rst): the flow release for the partitions that follow
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/](runs/): run table and run records
