@@ -157,6 +157,25 @@ typical-only timing view and are estimates.
      - 0 (router markers 0)
      - 49,793 instances; 7,939.8 um2; SIGNOFF PASS; correlation check fails
        (59.1%)
+   * - ``signoff-11``
+     - 0437c65 (release 1.0), clean checkout
+     - ``make signoff``
+     - +83.5
+     - 0
+     - +10.4
+     - 0
+     - 0 (router markers 0)
+     - same layout as signoff-10; SIGNOFF PASS, 29 checks; correlation check
+       fails (59.1%)
+   * - ``release-1.0``
+     - 0437c65, the signoff-11 layout
+     - sign-off with ``--release``
+     - +83.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; mutants 90% and 90% by the main testbench
 
 Records:
 
@@ -172,8 +191,9 @@ Records:
   RTL change, and the checks seen to fail.
 - ``signoff-10.rst``: the closure run, with the line-store read from the
   extracted layout and the hold cells by endpoint class.
-- ``signoff_excerpt.txt``: the verdict lines of the last whole sign-off
-  (signoff-10).
+- ``release-1.0.rst``: the two sign-off runs of the release commit.
+- ``signoff_excerpt.txt``: the verdict lines of the release run
+  (release-1.0).
 - ``final.png``: the final layout, drawn by ``flow/route_picture.tcl``
   (``make runs-picture``).
 - ``placement.png`` and ``placement_small.png``: the final placement coloured

@@ -64,7 +64,7 @@ The testbench now binds a probe into every instance of the clock gate cell
 (``ICGx2_ASAP7_75t_R``) and takes the one whose instance path contains
 ``u_root_gate``. It fails unless exactly one is found. The RTL builds of the
 bench and coverage checks and the netlist build of the mutants check all
-accept this. Gate simulation (``tbgate-4``, 24 of 24 items) runs only the
+accept this. Gate simulation (``signoff-10``, 24 of 24 items) runs only the
 main testbench.
 
 Survivors
@@ -117,12 +117,11 @@ instead of at most 3.
 Results
 -------
 
-``tbgate-5`` is the sign-off command with only the design, bench, coverage
-and mutants checks, on the RTL of ``signoff-8``:
+``signoff-10`` is the whole sign-off from a clean checkout of commit 15ac680:
 
 ::
 
-  PASS  mutants      2 of 2 items passed, 307 s
+  PASS  mutants      2 of 2 items passed, 1187 s
   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
 
@@ -131,14 +130,14 @@ and mutants checks, on the RTL of ``signoff-8``:
 
    * - Figure
      - ``signoff-8``
-     - ``tbgate-5``
+     - ``signoff-10``
    * - Mutants caught, all
      - 27 of 30 (90%)
      - 30 of 30 (100%)
    * - Mutants caught, control
      - 18 of 20 (90%)
      - 20 of 20 (100%)
-   * - The same, main testbench alone
+   * - The same, main testbench alone (``release-1.0``)
      - 90%, 90%
      - 90%, 90%
    * - Lines, branches

@@ -50,10 +50,12 @@ estimates.
 Release 1.0
 -----------
 
-The figures of this release come from commit 15ac680 (run `signoff-10`).
-Later commits change only documents, CI's tool list and records, and
-[runs/release-1.0.rst](runs/release-1.0.rst) records the sign-off of the
-release commit itself.
+Release 1.0 is commit 0437c65. Its figures come from commit 15ac680 (run
+`signoff-10`); the commits between change only documents, records and CI's
+tool list. From a clean checkout of the release commit, `make signoff`
+(`signoff-11`) rebuilt the same layout, byte for byte, and the sign-off
+command with the release bars (`release-1.0`) gave SIGNOFF PASS on it, as
+[runs/release-1.0.rst](runs/release-1.0.rst) records.
 
 **The block is not signed off on both measured flow results.** The sign-off
 command gives SIGNOFF PASS, and the vclk WNS at global route agrees with
