@@ -76,13 +76,14 @@ $(eval $(call stage,pins,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call stage,taps,$(FLOW_DIR)/pins.odb))
 $(eval $(call stage,grid,$(FLOW_DIR)/taps.odb))
 $(eval $(call stage,global_place,$(FLOW_DIR)/grid.odb))
-$(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
+$(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb flow/scan.tcl))
 $(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb))
 
 # Stages after placement time two corners and write the same report
 TIMED = flow/corners.tcl flow/report.tcl
 $(eval $(call stage,cts,$(FLOW_DIR)/place.odb $(TIMED),$(CTS_ARGS)))
-$(eval $(call stage,cts_repair,$(FLOW_DIR)/cts.odb $(TIMED)))
+$(eval $(call stage,scan_order,$(FLOW_DIR)/cts.odb flow/scan.tcl))
+$(eval $(call stage,cts_repair,$(FLOW_DIR)/scan_order.odb $(TIMED)))
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts_repair.odb $(TIMED)))
 $(eval $(call stage,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call stage,eco,$(FLOW_DIR)/detail_route.odb $(TIMED)))
@@ -179,20 +180,21 @@ signoff: gds
 	exit $$status
 
 # CHECKS
-# The flow through global placement and the scan stitch, held to its constraints and to the floorplan.
-place-check: $(FLOW_DIR)/scan_stitch.odb
+# The flow through global placement and the scan stitch, held to its constraints, and the chains as
+# ordered after the clock tree, held to the floorplan and scan targets.
+place-check: $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_order.odb
 	@for mode in flow func shift; do \
 	  log=$(FLOW_DIR)/place_check_$$mode.log; \
 	  SDC_FILE=constraints/$$mode.sdc CHECK_ENDPOINTS=$$([ $$mode = flow ] && echo 0 || echo 1) \
 	    $(RUN_PNR) flow/place_check.tcl > $$log 2>&1 || { grep -A3 FAIL $$log | head -40; exit 1; }; \
 	  echo "$$mode: `tail -1 $$log`"; \
 	done
-	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def PLACED_DEF=$(FLOW_DIR)/scan_stitch.def \
+	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def PLACED_DEF=$(FLOW_DIR)/scan_order.def \
 	  $(RUN_PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 || { tail -30 $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@tail -3 $(FLOW_DIR)/check_floorplan.log
 
 # Each check above is run on bad cases made from the design too, and must fail on each.
-test-checks: $(FLOW_DIR)/scan_stitch.odb
+test-checks: $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_order.odb
 	RUN_PNR="$(RUN_PNR)" tests/check_place.sh
 	RUN_PNR="$(RUN_PNR)" tests/check_floorplan.sh
 

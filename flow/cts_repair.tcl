@@ -5,7 +5,7 @@ source flow/report.tcl
 # The constraints are read again with the tree in place, so that the port budgets count from the
 # registers' mean clock arrival.
 set ::clock_tree_built 1
-load_stage cts
+load_stage scan_order
 define_scenes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -85,4 +85,5 @@ set eco_hold_margin 8              ;# ps, on extracted parasitics
 # SCAN
 set scan_chains {vclk {0 13} fclk {14 14} cfg_clk {15 15}}   ;# chains of each clock, first and last
 set scan_band 5.0                  ;# height of the bands of the stitch's serpentine, um
+set scan_leaf_band 10.0            ;# height of the bands in which leaves are ordered after the tree, um
 set async_inputs {vclk_rst_n cfg_rst_n}

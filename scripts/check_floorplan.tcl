@@ -192,6 +192,47 @@ proc first_stage {inst domain} {
   return 0
 }
 
+# Nets that a net reaches through buffers of the port, the repair or the tree stage, itself first
+proc buffered {net} {
+  set found [list $net]
+  set queue [list $net]
+  for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
+    set next {}
+    foreach net $queue {
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm Y] getNet] }
+      }
+    }
+    lappend found {*}$next
+    set queue $next
+  }
+  return $found
+}
+
+# The flop after the net on a chain, where its SI hangs on the net or behind buffers
+proc scan_next {net} {
+  foreach net [buffered $net] {
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "SI"} { return [$term getInst] }
+    }
+  }
+  return ""
+}
+proc reaches {net port} { expr {[$port getNet] in [buffered $net]} }
+
+# Once the tree is built, a flop's clock net is its leaf's. Each leaf's flops then stand in one run
+# of a chain, so that a scan-in is fed by a flop of its own leaf wherever one is left. A leaf may
+# only be cut where a chain ends.
+set tree 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} { set tree 1 }
+  break
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops } }
 set chained 0
@@ -203,23 +244,39 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set net [$port getNet]
   set length 0
   set last ""
-  while {$net ne "NULL" && [$out getNet] ne $net && $length < 100000} {
-    set next ""
-    foreach term [$net getITerms] {
-      if {[[$term getMTerm] getName] eq "SI"} { set next [$term getInst] }
-    }
+  set runs {}
+  while {$length < 100000 && ![reaches $net $out]} {
+    set next [scan_next $net]
     if {$next eq ""} break
     set domain [domain_of $next]
     if {$domain ne $plan} { fail "chain $chain ($plan) holds [$next getName] of '$domain'"; break }
+    set leaf [[[$next findITerm CLK] getNet] getName]
+    if {$leaf ne [lindex $runs end]} { lappend runs $leaf }
     incr length
     set last $next
     set net [[$next findITerm QN] getNet]
   }
-  if {$net eq "NULL" || [$out getNet] ne $net} { fail "chain $chain does not reach scan_out\[$chain\]"; continue }
+  if {![reaches $net $out]} { fail "chain $chain does not reach scan_out\[$chain\]"; continue }
   if {$last ne "" && [first_stage $last $plan]} { fail "chain $chain ends on the synchronizer stage [$last getName]" }
+  if {$tree} {
+    set seen {}
+    foreach leaf $runs {
+      if {[dict exists $seen $leaf]} { fail "chain $chain enters leaf $leaf twice"; break }
+      dict set seen $leaf 1
+    }
+    dict lappend leaf_runs $plan {*}$runs
+  }
   dict lappend lengths $plan $length
   incr chained $length
   puts [format "chain %2d %-7s %5d flops" $chain $plan $length]
+}
+if {$tree && [info exists leaf_runs]} {
+  dict for {clock runs} $leaf_runs {
+    set leaves [llength [lsort -unique $runs]]
+    set chains [llength [dict get $lengths $clock]]
+    puts [format "%-7s %5d leaf runs over %d leaves and %d chains" $clock [llength $runs] $leaves $chains]
+    if {[llength $runs] > $leaves + $chains - 1} { fail "$clock chains cut their leaves into [llength $runs] runs, over $leaves leaves and $chains chains" }
+  }
 }
 if {$chained != $scan_flops} { fail "$chained flops in chains, $scan_flops scan flops in the design" }
 if {[info exists lengths]} {

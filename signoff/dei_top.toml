@@ -628,7 +628,7 @@ model = ["models/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan, the chains stitched after global placement and ordered by clock leaf once the clock tree is built"
 
 # CROSSINGS
 

@@ -6,12 +6,12 @@ mkdir -p "$work"
 passed=0
 failed=0
 
-# The placed design passes, and every bad case made from it fails with its own message
+# The design with its chains ordered after the tree passes, and every bad case made from it fails with its own message
 run_check() {
   FLOORPLAN_DEF=$flow/floorplan.def PLACED_DEF=$1 $RUN_PNR scripts/check_floorplan.tcl > "$2" 2>&1
 }
 
-if run_check "$flow/scan_stitch.def" "$work/good.log"; then
+if run_check "$flow/scan_order.def" "$work/good.log"; then
   passed=$((passed + 1))
 else
   echo "FAIL: the placed design does not pass"; grep FAIL "$work/good.log"
@@ -20,7 +20,7 @@ fi
 
 while read -r case expected; do
   bad=$work/$case.def
-  if ! GOOD_ODB=$flow/scan_stitch.odb BAD_DEF=$bad $RUN_PNR tests/cases/$case.tcl > "$work/$case.make.log" 2>&1; then
+  if ! GOOD_ODB=$flow/scan_order.odb BAD_DEF=$bad $RUN_PNR tests/cases/$case.tcl > "$work/$case.make.log" 2>&1; then
     echo "FAIL: $case could not be made"; failed=$((failed + 1)); continue
   fi
   if run_check "$bad" "$work/$case.log"; then
@@ -34,6 +34,7 @@ done <<'CASES'
 floorplan_macro_rotated is R180, expected
 floorplan_pin_moved pin scl_valid is on the west edge
 floorplan_chain_crossing chain 3 (vclk) holds
+floorplan_chain_leaf_order chain 3 enters leaf
 floorplan_macro_back_gap stands 0.020 um off its neighbour's back
 CASES
 

@@ -1,8 +1,18 @@
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
+# The flop whose SI hangs on the net, or behind the port's buffer
 proc scan_load {net} {
-  foreach term [$net getITerms] { if {[[$term getMTerm] getName] eq "SI"} { return [$term getInst] } }
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next ""
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "SI"} { return [$term getInst] }
+      set inst [$term getInst]
+      if {![$term isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
   error "no scan load on [$net getName]"
 }
 
