@@ -15,6 +15,10 @@ export ESTIMATES_HOOK ESTIMATE_MODEL
 # unless -max_skew bounds it, and the port registers must stay within 45 ps of the mean arrival.
 CTS_ARGS = -max_skew 30
 
+# Options of hold repair that only laypnr has. By default its repair also pads ends that meet the
+# hold margin narrowly; the flow's margins are set by the flow alone.
+HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version
 
