@@ -4,7 +4,7 @@ DESIGN ?= design.json
 FLOW_DIR ?= build/flow
 
 include tools/tools.mk
-export CTS_ARGS
+export CTS_ARGS HOLD_REPAIR_ARGS
 
 export FLOW_HOME
 export THREADS
@@ -83,10 +83,10 @@ $(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb))
 TIMED = flow/corners.tcl flow/report.tcl
 $(eval $(call stage,cts,$(FLOW_DIR)/place.odb $(TIMED),$(CTS_ARGS)))
 $(eval $(call stage,scan_order,$(FLOW_DIR)/cts.odb flow/scan.tcl))
-$(eval $(call stage,cts_repair,$(FLOW_DIR)/scan_order.odb $(TIMED)))
-$(eval $(call stage,global_route,$(FLOW_DIR)/cts_repair.odb $(TIMED)))
+$(eval $(call stage,cts_repair,$(FLOW_DIR)/scan_order.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
+$(eval $(call stage,global_route,$(FLOW_DIR)/cts_repair.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
 $(eval $(call stage,detail_route,$(FLOW_DIR)/global_route.odb))
-$(eval $(call stage,eco,$(FLOW_DIR)/detail_route.odb $(TIMED)))
+$(eval $(call stage,eco,$(FLOW_DIR)/detail_route.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
 $(eval $(call stage,final,$(FLOW_DIR)/eco.odb $(TIMED)))
 
 floorplan: $(FLOW_DIR)/grid.odb

@@ -18,10 +18,7 @@ repair_clock_nets
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $setup_margin(cts)
 
-# Delay cells are barred from logic by the set-up and freed here for hold alone.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold $hold_margin
 
 detailed_placement
 check_placement

@@ -12,6 +12,7 @@ set violations {}
 dict for {clock figures} [clock_slacks max slow] {
   if {[lindex $figures 2]} { lappend violations "setup $clock: [lindex $figures 2] endpoints" }
 }
+port_hold_uncertainty 1
 foreach scene {fast slow} {
   dict for {clock figures} [clock_slacks min $scene] {
     if {[lindex $figures 0] < $eco_hold_margin} {
@@ -19,6 +20,7 @@ foreach scene {fast slow} {
     }
   }
 }
+port_hold_uncertainty 0
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
 set count [regexp -all -line {\(VIOLATED\)} $limits]
 if {$count} { lappend violations "slew and capacitance: $count pins" }
@@ -43,9 +45,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-set_dont_use $hold_cells
+repair_hold $eco_hold_margin
 
 set changed {}
 foreach inst [$block getInsts] {

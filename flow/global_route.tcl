@@ -22,9 +22,7 @@ write_stage_report global_route_before $setup_margin(grt)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin(grt)
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion.rpt
 global_connect

@@ -89,7 +89,7 @@ proc write_stage_report {stage margin {extra {}}} {
 # CLOCK ARRIVALS
 # The clock pins of the registers on port paths: those that inputs reach, and those that start a
 # path to an output. The asynchronous resets are bounded by set_max_delay and are left out.
-proc port_register_pins {} {
+proc input_register_pins {} {
   set inputs {}
   foreach port [all_inputs] {
     set name [get_name $port]
@@ -102,12 +102,45 @@ proc port_register_pins {} {
     if {[get_property $end is_port]} continue
     dict set pins [get_full_name [get_cells -of_objects $end]]/CLK 1
   }
+  return [dict keys $pins]
+}
+
+proc output_register_pins {} {
+  set pins {}
   foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     if {[get_property $start is_port]} continue
     dict set pins [get_full_name [get_cells -of_objects $start]]/CLK 1
   }
   return [dict keys $pins]
+}
+
+proc port_register_pins {} {
+  return [lsort -unique [concat [input_register_pins] [output_register_pins]]]
+}
+
+# HOLD REPAIR
+# The registers that inputs reach are repaired with port_hold_margin on top of the constraints'
+# hold uncertainty, set on their clock pins for the repair alone. Every other path carries the
+# constraints' uncertainty and the margin given.
+proc port_hold_uncertainty {state} {
+  if {![info exists ::hold_uncertainty]} { error "the constraints set no hold_uncertainty" }
+  set pins [get_pins [input_register_pins]]
+  if {$state} {
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::port_hold_margin}] $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
+# Delay cells are barred from logic by the set-up and freed here for hold alone.
+proc repair_hold {margin} {
+  port_hold_uncertainty 1
+  unset_dont_use $::hold_cells
+  set options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+  repair_timing -hold -hold_margin $margin {*}$options
+  set_dont_use $::hold_cells
+  port_hold_uncertainty 0
 }
 
 # Latency of the rising edge at a clock pin, midway between early and late

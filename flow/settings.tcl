@@ -64,7 +64,11 @@ set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L   ;# half the input load of BUFx12f
 set clock_cluster_size 32          ;# registers under one leaf buffer
 set clock_cluster_diameter 30      ;# um, span of a leaf's registers
-set hold_margin 10                 ;# ps, against estimates and extraction at the fast corner
+# Hold is repaired on estimates against the constraints' own 8 ps uncertainty alone, and the ECO
+# mends what extraction then shows. The port registers keep 8 ps more through every repair,
+# because a top's tree sets the clock of the block's neighbours and so their hold.
+set hold_margin 0                  ;# ps, after the tree and at global route
+set port_hold_margin 8             ;# ps more at the registers that inputs reach
 set scan_enable_fanout 64          ;# most loads of one net of the scan_en tree
 
 # GLOBAL ROUTE
@@ -78,9 +82,9 @@ set route_setup_miss 20            ;# ps of setup at the slow corner that routin
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# Hold inside a block reads 4 to 6 ps worse in flat timing at the chip's top than in the block
-# alone, so the routed block keeps 8 ps of hold at both corners on extracted parasitics.
-set eco_hold_margin 8              ;# ps, on extracted parasitics
+# The flow's extraction and sign-off's differ by less than 1 ps of hold (0.5 ps at FF in release
+# 1.0), so 2 ps covers it.
+set eco_hold_margin 2              ;# ps, on extracted parasitics
 
 # SCAN
 set scan_chains {vclk {0 13} fclk {14 14} cfg_clk {15 15}}   ;# chains of each clock, first and last
