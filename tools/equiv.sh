@@ -33,3 +33,13 @@ list=$(printf "'%s', " $libraries)
 sed -e "s|@LIBRARIES@|[${list%, }]|" -e "s|@THREADS@|$THREADS|" "$tools/equiv.yaml" > "$work/job.yaml"
 cd "$work"
 $RUN_EQUIV job.yaml
+python3 - report.json <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+points = report["designs"][0]["compare_points"]
+print(f"equivalence: {report['verdict']}, {report['comparison']['compare_points_compared']} of "
+      f"{points['collected']} compare points proven ({points['top_outputs']} outputs, "
+      f"{points['other']} macro pins, {points['sequential_inputs']} register inputs)")
+print(f"equivalence: {report['claim']}")
+sys.exit(0 if report["verdict"] == "EQUIVALENT" and report["exit_code"] == 0 else 1)
+PY
