@@ -198,10 +198,14 @@ test-checks: $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_order.odb
 	RUN_PNR="$(RUN_PNR)" tests/check_place.sh
 	RUN_PNR="$(RUN_PNR)" tests/check_floorplan.sh
 
-# The netlist of a layout stage against the RTL; EQUIV_STAGE=scan_stitch takes the one of the CI flow.
+# The netlist of a layout stage against the RTL; EQUIV_STAGE=scan_stitch takes the one of the CI flow,
+# and equiv-final the routed netlist, as a project check of make signoff.
 EQUIV_STAGE ?= place
 equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb
 	RUN_PNR="$(RUN_PNR)" RUN_EQUIV="$(RUN_EQUIV)" tools/equiv.sh $(FLOW_DIR)/$(EQUIV_STAGE).odb
+.PHONY: equiv-final
+equiv-final:
+	$(MAKE) equiv EQUIV_STAGE=final
 
 picture: $(FLOW_DIR)/place.png
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
@@ -234,7 +238,7 @@ CHECKS_DIR := $(abspath build/checks)
 CTS_STAGE = cts_repair
 SCAN_STAGE ?= final
 EXTRACTED = $(CHECKS_DIR)/extraction/final.spef
-PROJECT_CHECKS += reset-sim scan-sim clock-report correlation stage-margins ir-report
+PROJECT_CHECKS += reset-sim scan-sim clock-report correlation stage-margins ir-report equiv-final
 CHECK_TARGETS = $(PROJECT_CHECKS) project-checks test-project-checks $(EXTRACTED)
 $(CHECK_TARGETS): export CHECKS_DIR := $(CHECKS_DIR)
 $(CHECK_TARGETS): export CHECK_SDC = constraints/func.sdc
