@@ -238,7 +238,7 @@ CHECKS_DIR := $(abspath build/checks)
 CTS_STAGE = cts_repair
 SCAN_STAGE ?= final
 EXTRACTED = $(CHECKS_DIR)/extraction/final.spef
-PROJECT_CHECKS += reset-sim scan-sim clock-report correlation stage-margins ir-report equiv-final
+PROJECT_CHECKS += reset-sim scan-sim clock-report correlation stage-margins ir-report equiv-final hold-census
 CHECK_TARGETS = $(PROJECT_CHECKS) project-checks test-project-checks $(EXTRACTED)
 $(CHECK_TARGETS): export CHECKS_DIR := $(CHECKS_DIR)
 $(CHECK_TARGETS): export CHECK_SDC = constraints/func.sdc
@@ -266,6 +266,11 @@ $(EXTRACTED): $(FLOW_DIR)/final.odb scripts/extract.tcl
 
 clock-report: $(FLOW_DIR)/final.odb $(EXTRACTED)
 	scripts/clock_report.sh $^
+
+# Hold cells of the final layout by end pin and by where launch and capture hang on the tree, and
+# the worst hold paths once the chains are ordered, before any repair
+hold-census: $(FLOW_DIR)/final.odb $(FLOW_DIR)/scan_order.odb
+	HOLD_CENSUS_BEFORE=scan_order scripts/hold_census.sh $(FLOW_DIR)
 
 correlation: $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/final.odb $(EXTRACTED)
 	scripts/correlation.sh $^ $(dir $(EXTRACTED))final_lengths.txt
