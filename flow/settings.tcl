@@ -61,7 +61,6 @@ set place_density 0.62
 # CLOCK TREE AND REPAIR
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_buffer BUFx12_ASAP7_75t_L   ;# half the input load of BUFx12f
 set clock_cluster_size 32          ;# registers under one leaf buffer
 set clock_cluster_diameter 30      ;# um, span of a leaf's registers
 # Hold is repaired on estimates against the constraints' own 8 ps uncertainty alone, and the ECO
