@@ -323,6 +323,27 @@ if {$part eq "after"} {
   out "by the pin type of the same end pin, ports only where the pin is one: [class_counts $by_pin_type]"
   out "by pin type with a fixed priority (scan-in, functional data, macro input, other logic, port): [class_counts $by_priority]"
   out "end pins: [dict size $all_ends], of them logic pins timed through: [llength $through]"
+
+  # BARE SHIFT PATHS
+  # Scan-in pins fed straight from a flop's QN on the same leaf, with no cell between: the hold
+  # that a path between neighbouring registers keeps with no skew and no delay cell.
+  set bare {}
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+    set driver ""
+    foreach term [[$si getNet] getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+    if {$driver eq "" || ![is_sequential $driver]} continue
+    if {[[$driver findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} continue
+    lappend bare [sta::db_to_sta_pin $si]
+  }
+  if {![llength $bare]} { error "no bare shift path in final.odb" }
+  set slacks [lsort -real [lmap path [find_timing_paths -path_delay min -scenes fast -to $bare -endpoint_path_count 1 \
+    -group_path_count [llength $bare]] { get_property $path slack }]]
+  set count [llength $slacks]
+  out ""
+  out [format "bare shift paths on one leaf: %d, fast hold slack min %.1f ps, 10th percentile %.1f ps, median %.1f ps" \
+    $count [lindex $slacks 0] [lindex $slacks [expr {$count / 10}]] [lindex $slacks [expr {$count / 2}]]]
 } else {
   # TABLE 3: THE 20 WORST HOLD PATHS BEFORE REPAIR, one per endpoint
   set worst {}
