@@ -81,9 +81,9 @@ set route_setup_miss 20            ;# ps of setup at the slow corner that routin
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# The flow's extraction and sign-off's differ by less than 1 ps of hold (0.5 ps at FF in release
-# 1.0), so 2 ps covers it.
-set eco_hold_margin 2              ;# ps, on extracted parasitics
+# Sign-off read FF hold 0.5 to 1.3 ps below the flow's final report (release 1.0, and a layout
+# repaired to 2 ps), so the ECO keeps 3 ps.
+set eco_hold_margin 3              ;# ps, on extracted parasitics
 
 # SCAN
 set scan_chains {vclk {0 13} fclk {14 14} cfg_clk {15 15}}   ;# chains of each clock, first and last
