@@ -81,8 +81,8 @@ set route_setup_miss 20            ;# ps of setup at the slow corner that routin
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# Sign-off read FF hold 0.5 to 1.3 ps below the flow's final report (release 1.0, and a layout
-# repaired to 2 ps), so the ECO keeps 3 ps.
+# Sign-off reads FF hold 0.5 to 1.8 ps below the flow's final report (release 1.0 and two layouts
+# of release 1.1), so the ECO keeps 3 ps.
 set eco_hold_margin 3              ;# ps, on extracted parasitics
 
 # SCAN

@@ -2,16 +2,16 @@ name,figure,value
 dei_top,bench_cycles,21143
 dei_top,bench_latency_cycles,18
 dei_top,bench_line_cycles,994
-dei_top,cell_area_um2,7764.58
+dei_top,cell_area_um2,7562.81
 dei_top,core_area_um2,23437.9
 dei_top,die_area_um2,24791.1
 dei_top,excepted_endpoints,3220
 dei_top,exceptions,10
-dei_top,hold_slack_ns,0.008956
+dei_top,hold_slack_ns,0.00135
 dei_top,max_delays_ns,0.909
 dei_top,period_ns,0.909
-dei_top,power_mw,74.6581
-dei_top,setup_slack_ns,0.083123
+dei_top,power_mw,74.4005
+dei_top,setup_slack_ns,0.0894
 dei_top,synth_cells,37304
 dei_top,timed_endpoints,52550
-dei_top,wire_length_um,316225
+dei_top,wire_length_um,315285
