@@ -138,9 +138,48 @@ corner and coupling.
      - 5%
      - 14 ps
 
-Hold is repaired to 10 ps on estimates and to 8 ps on extracted parasitics at
-both corners. The 8 ps cover the 4 to 6 ps by which hold inside a block reads
-worse in flat timing at the chip's top than in the block alone.
+Hold margins. Every hold repair aims at the constraints' own 8 ps hold
+uncertainty, which sign-off applies too, and adds a stage margin on top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Margin
+     - Reason
+   * - After the tree and at global route, on estimates
+     - 0 ps
+     - the ECO mends what extraction then shows
+   * - ECO, on extracted parasitics
+     - 3 ps
+     - sign-off reads FF hold 0.5 to 1.8 ps below the flow's final report
+   * - Registers that inputs reach, every repair
+     - 8 ps more
+     - a top's tree sets the neighbours' clocks, and so the hold at the ports
+
+The port margin is set as hold uncertainty on those registers' clock pins for
+the repair alone. The hold repair's option to leave ends that already meet the
+margin alone stands in ``tools/tools.mk`` (``HOLD_REPAIR_ARGS``), because
+without it the repair pads them by its own choice.
+
+Release 1.0 repaired every path to 10 ps on estimates and 8 ps on extracted
+parasitics, on the strength of a flat-timing observation from outside this
+block. No run of this block showed it, and the margins cost about 4,900 hold
+cells with the old scan order (``runs/hold-recovery.rst``).
+
+Clock tree. The builder balances the macros' clock pins with the registers,
+and a clock gate with under two clusters of registers gets its leaf buffer
+before the tree is built, so that the builder balances that branch too. A leaf
+buffer added after the tree made such a branch 15 to 30 ps late. The
+specification's skew target of 30 ps is derived in its clocking section.
+
+Scan order. Chains are stitched by location after global placement, so that
+placement sees them, and ordered again once the tree is built. Each clock's
+leaves are taken along a serpentine of ``scan_leaf_band`` (10 um) over their
+centroids, and each leaf's flops are walked in one run. A scan-in is then fed
+by a flop of its own leaf wherever one is left, and the bare shift path meets
+hold with the flop's own clock-to-output. The floorplan and scan check fails
+a chain that enters a leaf twice.
 
 Stages
 ------
@@ -196,16 +235,22 @@ changes. Settings are named as they stand in ``flow/settings.tcl``.
    * - Clock tree
      - ``flow/cts.tcl``
      - ``place``; ``cts``
-     - ``clock_root_buffer``, ``clock_leaf_buffer``, ``macro_clock_buffer``,
+     - ``clock_root_buffer``, ``clock_leaf_buffer``,
        ``clock_cluster_size``, ``clock_cluster_diameter``
+   * - Scan order
+     - ``flow/scan_order.tcl``
+     - ``cts``; ``scan_order``
+     - ``scan_chains``, ``scan_leaf_band``
    * - Repair after the tree
      - ``flow/cts_repair.tcl``
-     - ``cts``; ``cts_repair``
-     - tree margin, ``hold_margin``, ``scan_enable_fanout``
+     - ``scan_order``; ``cts_repair``
+     - tree margin, ``hold_margin``, ``port_hold_margin``,
+       ``scan_enable_fanout``
    * - Global routing
      - ``flow/global_route.tcl``
      - ``cts_repair``; ``global_route``
-     - ``route_adjustments``, global-route margin, ``route_setup_miss``
+     - ``route_adjustments``, global-route margin, ``route_setup_miss``,
+       ``hold_margin``
    * - Detailed routing
      - ``flow/detail_route.tcl``
      - ``global_route``; ``detail_route`` and its SPEF
@@ -262,7 +307,7 @@ brings its own:
 The block's own choices rather than the flow's are the outline, the macro
 and pin placement, ``place_density`` (0.62), ``route_adjustments`` (0.25),
 the tree's buffers and cluster sizes, and the grid's pitches. The cell rules,
-the RC fit, the stage margins and the hold margins are the flow's, and a
+the RC fit, the stage margins, the hold margins and the scan order are the flow's, and a
 partition should change them only with a measurement of its own.
 
 Measured flow results
@@ -279,24 +324,24 @@ The specification asks for two measured results of the flow.
      - Run
    * - Global-route wire capacitance against OpenRCX, nets over 20 um
      - within 10% for 90%
-     - **59.1%** (missed)
-     - ``make correlation``, run signoff-10
+     - **58.4%** (missed)
+     - ``make correlation``, run signoff-12
    * - vclk WNS at global route against extraction
      - within 25 ps
-     - 5.6 ps
-     - ``make correlation``, run signoff-10
+     - 9.1 ps
+     - ``make correlation``, run signoff-12
    * - Endpoints that meet the tree stage's margin and fail after extraction
      - none
      - none of 26,259
-     - ``make stage-margins``, run signoff-10
+     - ``make stage-margins``, run signoff-12
 
-The capacitance target is missed. The estimate is right on the median (1.001)
-but each net's coupling spreads it from 0.80 to 1.21, because the coupling is
+The capacitance target is missed. The estimate is right on the median (0.995
+in signoff-12) but each net's coupling spreads it from 0.79 to 1.21, because the coupling is
 set by the detailed router's choice of tracks, which the global route does not
 hold. Five attempts are recorded in ``runs/correlation.rst``. The best is
 60.0% on held-out nets, and the place-and-route tool's own crowding forecast
 gave 22.4%. Timing does not suffer from the spread, since the errors of a
-path's nets partly cancel: the vclk WNS agrees within 5.6 ps. A partition
+path's nets partly cancel: the vclk WNS agrees within 9.1 ps. A partition
 that takes this flow should therefore trust global-route timing and its 57 ps
 margin, but not a single net's capacitance.
 
@@ -308,7 +353,8 @@ Known limits
 - The macro has a typical view only. Its delays carry a 10% derate at both
   corners, and every figure through a macro is an estimate.
 - The synthesis script, the layout tool's estimate hook, the clock tree's
-  skew bound and the equivalence job stand in ``tools/`` and hold options of
+  skew bound, the hold repair's option and the equivalence job stand in
+  ``tools/`` and hold options of
   those tools alone. A change of tool means rewriting them.
 - The crosstalk of a net is not analysed. Setup and hold are timed with
   coupling capacitance grounded.

@@ -60,7 +60,7 @@ Clocks and timing
 ``vclk`` (909 ps), ``fclk`` (1,000 ps) and ``cfg_clk`` (5,000 ps) are
 mutually asynchronous and enter on their own ports. Port budgets count from
 the mean clock arrival at the block's registers, which the final layout of
-signoff-8 puts at about 231 ps for vclk, 135 ps for fclk and 165 ps for
+signoff-12 puts at about 239 ps for vclk, 139 ps for fclk and 165 ps for
 cfg_clk at the slow corner. The top-level tree must deliver each clock to the port with the latency
 that its neighbours' budgets assume. Every port is registered inside the block
 except ``scl_ready``, which also steers the output register in the same cycle.
@@ -142,27 +142,32 @@ each file can be made alone by its path.
    * - GDS
      - ``dei_top.gds``
      - ``make build/flow/views/dei_top.gds``, a copy of the merged GDS
-     - signoff-10
+     - views-1.1
    * - LEF abstract
      - ``dei_top.lef``
      - ``make build/flow/views/dei_top.lef``
-     - signoff-10
+     - views-1.1
    * - Liberty at the slow, typical and fast corners
      - ``dei_top_slow.lib``, ``dei_top_typical.lib``, ``dei_top_fast.lib``
      - ``make build/flow/views/dei_top_slow.lib``, and so on
-     - signoff-10
+     - views-1.1
    * - Final netlist
      - ``dei_top.v``
      - ``make build/flow/views/dei_top.v``, with the abstract
-     - signoff-10
+     - views-1.1
    * - SPEF per corner
      - ``dei_top_slow.spef``, ``dei_top_typical.spef``, ``dei_top_fast.spef``
      - written with the Liberty view of the same corner
-     - signoff-10
+     - views-1.1
    * - Constraints of the functional and shift modes
      - ``dei_top_func.sdc``, ``dei_top_shift.sdc``
      - ``make build/flow/views/dei_top_func.sdc``, and the same for shift
-     - signoff-10
+     - views-1.1
+
+The views of run views-1.1 were written from the signoff-12 layout (commit
+73b9e0f), and ``make views-check`` passes on them. The slow view's setup
+figures agree with the layout within 0.01 ps and its clock-to-output within
+0.40 ps, and ``make test-views-check`` fails each of its 13 bad cases.
 
 The abstract blocks every layer that the block uses over the whole outline,
 M1 to M7 and the M8 and M9 mesh, so the top routes nothing across the block.
@@ -184,6 +189,10 @@ start at that value. Some ports have fewer arcs by design:
 - ``vclk_rst_n`` and ``cfg_rst_n`` have setup arcs and no hold arcs. Their
   bound is the 909 ps maximum delay without clock latency, which the model
   cannot express, so the top must keep that constraint.
+
+The registers that inputs reach were repaired with 8 ps of hold beyond the
+constraints' 8 ps uncertainty, which the top's tree may use at the block's
+input ports. Paths inside the block keep the uncertainty and 3 ps alone.
 
 The three SPEF files are alike, because the kit has one set of extraction
 rules. The constraints of each mode are those that the layout was signed off

@@ -562,7 +562,9 @@ with no chain crossing a clock domain: chains 0 to 13 on vclk, chain 14 on fclk
 (576 flip-flops) and chain 15 on cfg_clk. Every clock gate's test enable is
 ``scan_en``, so all gates are open during shift. Flip-flops are swapped for
 scan flip-flops after the floorplan and chains are stitched by location after a
-first global placement. ASAP7's scan flip-flop has only QN, so each chain
+first global placement. Once the clock tree is built they are ordered again by
+leaf, so that each scan-in is fed by a flip-flop on its own leaf wherever one
+is left. ASAP7's scan flip-flop has only QN, so each chain
 inverts at every stage. In the shift mode all three clocks run at 200 MHz and
 ``scan_en`` is 1.
 
@@ -591,6 +593,17 @@ Clocking and constraints
 
 All three clocks are mutually asynchronous. Timing is signed off at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, and hold also at the fast corner.
+
+The skew of each clock, the latest less the earliest arrival of the rising
+edge at its registers and macros at SS, must be at most 30 ps. The bound comes
+from the hold budget. A bare path between two flip-flops on one leaf keeps
+22.1 ps of hold at FF beyond the 8 ps uncertainty (10th percentile of the
+shift paths, run signoff-12), so registers whose clocks differ by less need no
+delay cells. Registers that talk to each other mostly sit on nearby leaves,
+whose arrivals differ by a part of the global spread, so a spread of 30 ps
+keeps most such pairs within that slack. On the setup side 30 ps is 3.3% of
+the vclk period and lies inside the placement margin of 68 ps.
+
 Every input port goes straight into a flip-flop and every output comes
 straight from one. The one exception is ``scl_ready``, which also steers the
 output register's load and the skid buffer's read side in the same cycle. That

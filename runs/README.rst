@@ -176,6 +176,83 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 29 checks; mutants 90% and 90% by the main testbench
+   * - ``census-1.0``
+     - 0437c65 layout, rebuilt; scripts of bee0e99
+     - hold census and clock report
+     - +83.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,532 hold cells, 4,438 on scan-in paths; vclk skew 49.0 ps
+   * - ``recovery-1``
+     - 9d059b5 before its fix of a chain's last leaf, working checkout,
+       4 threads
+     - flow to final
+     - +78.6 (flow report)
+     - 0
+     - +10.6 (flow report)
+     - 0
+     - 0 router markers
+     - 45,548 instances; 7,698.8 um2; 1,265 hold cells
+   * - ``recovery-2``
+     - between 9d059b5 and ce8ff5f, working checkout, 4 threads
+     - flow to final
+     - +81.3 (flow report)
+     - 0
+     - +7.9 (flow report)
+     - 0
+     - 0 router markers
+     - 45,583 instances; 7,699.3 um2; 1,300 hold cells
+   * - ``recovery-3``
+     - 1f4d626, working checkout, 4 threads
+     - flow to final
+     - (not read)
+     - 0
+     - +2.4 (flow report)
+     - 0
+     - 0 router markers
+     - 44,894 instances; 7,663.2 um2; 611 hold cells
+   * - ``recovery-4`` (``dev2``)
+     - 9374d51, working checkout; census of bee0e99
+     - ``make signoff``
+     - +89.4
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 44,885 instances; 560 hold cells; vclk skew 20.4 ps; SIGNOFF FAIL on
+       record alone (cell area 2.6% under the recorded figure)
+   * - ``recovery-5`` (``dev3``)
+     - 726084d, working checkout (73b9e0f differs in a comment and the record)
+     - sign-off with ``--record``
+     - +89.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 44,893 instances; 568 hold cells; SIGNOFF PASS, 28 checks; wrote
+       ``signoff.csv``
+   * - ``signoff-12``
+     - 73b9e0f, clean checkout
+     - ``make signoff``
+     - +89.4
+     - 0
+     - +1.4
+     - 0
+     - 0 (router markers 0)
+     - 44,893 instances; 7,658.9 um2; 568 hold cells; vclk skew 20.3 ps;
+       SIGNOFF PASS, 29 checks; correlation check fails (58.4%)
+   * - ``views-1.1``
+     - 73b9e0f, working checkout, the signoff-12 layout
+     - ``make views views-check test-views-check``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views checks pass (setup within 0.01 ps, clock-to-output within
+       0.40 ps); 13 of 13 bad cases fail
 
 Records:
 
@@ -192,6 +269,8 @@ Records:
 - ``signoff-10.rst``: the closure run, with the line-store read from the
   extracted layout and the hold cells by endpoint class.
 - ``release-1.0.rst``: the two sign-off runs of the release commit.
+- ``hold-recovery.rst``: the hold cells of release 1.0 by class and cause, the
+  fixes of release 1.1 and its runs.
 - ``signoff_excerpt.txt``: the verdict lines of the release run
   (release-1.0).
 - ``final.png``: the final layout, drawn by ``flow/route_picture.tcl``

@@ -20,47 +20,77 @@ history store stands beside F(n) ([larger](runs/placement.png),
 Targets and results
 -------------------
 
-Every figure comes from run `signoff-10` (`make signoff` from a clean checkout
-of commit 15ac680) unless its row names another.
+Every figure comes from run `signoff-12` (`make signoff` from a clean checkout
+of commit 73b9e0f) unless its row names another.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| vclk setup, SS, 5% OCV, extracted | 909 ps, slack >= 0 | +83.5 ps | signoff-10 |
-| fclk and cfg_clk setup | slack >= 0 | +199.6 ps, +664.9 ps | signoff-10, final report |
-| Hold, FF and SS | slack >= 0 | +10.4 ps (FF), +25.2 ps (SS) | signoff-10 |
-| Scan shift at 200 MHz, 16 chains | slack >= 0, chains shift | +536.6 ps; 16 chains pass | signoff-10; `make scan-sim` |
-| Instances | about 50,000 plus nine macros | 49,793 plus nine macros | signoff-10, final report |
-| Outline | 1.3:1 at 53% starting utilization | core 175.01 x 133.92 um; 53.0% at floorplan, 60.8% final | signoff-10 |
-| Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7 | signoff-10 |
-| SLVT share | at most 35% of instances | 1.9% | `make clock-report`, signoff-10 |
-| Port registers (ASAP7) | within 30 ps of the mean | 9.5 ps | signoff-10 |
-| Static drop per rail, 2.5 mW a macro | at most 2.5% | 1.40% (9.80 mV) | signoff-10 |
-| Line-store read to window head | one cycle | +314.5 ps at SS, extracted | signoff-10, final report |
-| Latency, input to output register | 18 cycles | 18 | bench, signoff-10 |
-| Largest line, 1,920 pixels | at most 1,024 cycles | 994 | bench, signoff-10 |
-| Global-route capacitance | within 10% for 90% of nets over 20 um | **59.1%** | `make correlation`, signoff-10 |
-| vclk WNS, global route against extracted | within 25 ps | 5.6 ps | `make correlation`, signoff-10 |
-| Stage margins | none met after CTS and failing after extraction | none of 26,259 | `make stage-margins`, signoff-10 |
-| DRC and LVS | clean | 0 violations, LVS pass | signoff-10 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | signoff-10 |
+| vclk setup, SS, 5% OCV, extracted | 909 ps, slack >= 0 | +89.4 ps | signoff-12 |
+| fclk and cfg_clk setup | slack >= 0 | +214.4 ps, +663.5 ps | signoff-12, final report |
+| Hold, FF and SS | slack >= 0 | +1.4 ps (FF), +21.7 ps (SS) | signoff-12 |
+| Scan shift at 200 MHz, 16 chains | slack >= 0, chains shift | +525.4 ps; 16 chains pass | signoff-12; `make scan-sim` |
+| vclk skew | at most 30 ps | 20.3 ps | `make clock-report`, signoff-12 |
+| Instances | about 50,000 plus nine macros | 44,893 plus nine macros | signoff-12, final report |
+| Outline | 1.3:1 at 53% starting utilization | core 175.01 x 133.92 um; 53.0% at floorplan, 59.6% final | signoff-12 |
+| Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7 | signoff-12 |
+| SLVT share | at most 35% of instances | 2.8% | `make clock-report`, signoff-12 |
+| Port registers (ASAP7) | within 30 ps of the mean | 9.3 ps | signoff-12 |
+| Static drop per rail, 2.5 mW a macro | at most 2.5% | 1.47% (10.32 mV) | signoff-12 |
+| Line-store read to window head | one cycle | +335.9 ps at SS, extracted | signoff-12, final report |
+| Latency, input to output register | 18 cycles | 18 | bench, signoff-12 |
+| Largest line, 1,920 pixels | at most 1,024 cycles | 994 | bench, signoff-12 |
+| Global-route capacitance | within 10% for 90% of nets over 20 um | **58.4%** | `make correlation`, signoff-12 |
+| vclk WNS, global route against extracted | within 25 ps | 9.1 ps | `make correlation`, signoff-12 |
+| Stage margins | none met after CTS and failing after extraction | none of 26,259 | `make stage-margins`, signoff-12 |
+| DRC and LVS | clean | 0 violations, LVS pass | signoff-12 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | signoff-12 |
 
 Figures through the macros rest on their typical-only timing view and are
-estimates.
+estimates. The workload power is 74.40 mW, of which 6.23 mW is the clock
+network and 1.19 mW leakage (signoff-12).
+
+Release 1.1
+-----------
+
+Release 1.1 recovers the area and power that release 1.0 spent on hold cells,
+with the RTL unchanged. Its figures come from commit 73b9e0f (run
+`signoff-12`), and [runs/hold-recovery.rst](runs/hold-recovery.rst) records
+the causes, the fixes and the runs.
+
+| Figure | Release 1.0 (signoff-11) | Release 1.1 (signoff-12) |
+|---|---|---|
+| Hold cells (final report) | 5,532 | 568, of them 54 on scan-in pins |
+| Cell area (final report) | 7,939.8 um2 | 7,658.9 um2 |
+| Workload power | 74.61 mW (clock 6.32, leakage 1.19) | 74.40 mW (clock 6.23, leakage 1.19) |
+| Instances | 49,793 plus nine macros | 44,893 plus nine macros |
+| vclk skew (clock report) | 49.0 ps | 20.3 ps |
+
+The release 1.0 column comes from signoff-11, its clock and leakage shares
+from run pre10 on the same layout and its skew from the clock report of a
+rebuild of the release commit (census-1.0). The scan chains are ordered by
+clock leaf once the tree is built, hold is
+repaired against the constraints' uncertainty with 8 ps more only at the
+registers that inputs reach, and the tree builder balances the macros and the
+small gated branches itself. The hold cells left are 163 on macro inputs,
+which the macro's 50 ps hold asks for, and 349 on input port paths, which
+carry the port margin.
 
 Release 1.0
 -----------
 
-Release 1.0 is commit 0437c65. Its figures come from commit 15ac680 (run
-`signoff-10`); the commits between change only documents, records and CI's
-tool list. From a clean checkout of the release commit, `make signoff`
-(`signoff-11`) rebuilt the same layout, byte for byte, and the sign-off
-command with the release bars (`release-1.0`) gave SIGNOFF PASS on it, as
-[runs/release-1.0.rst](runs/release-1.0.rst) records.
+Release 1.0 is commit 0437c65 and stays buildable from it. Its figures come
+from commit 15ac680 (run `signoff-10`), and from a clean checkout of the
+release commit `make signoff` (`signoff-11`) rebuilt the same layout, byte for
+byte, and the sign-off command with the release bars (`release-1.0`) gave
+SIGNOFF PASS on it, as [runs/release-1.0.rst](runs/release-1.0.rst) records.
+
+Status
+------
 
 **The block is not signed off on both measured flow results.** The sign-off
 command gives SIGNOFF PASS, and the vclk WNS at global route agrees with
-extraction within 5.6 ps, but the global-route capacitance lies within 10% of
-extraction for 59.1% of the nets over 20 um, against 90%. Five attempts are
+extraction within 9.1 ps, but the global-route capacitance lies within 10% of
+extraction for 58.4% of the nets over 20 um, against 90%. Five attempts are
 recorded in [runs/correlation.rst](runs/correlation.rst). The cause is each
 net's coupling, which the detailed router's choice of tracks sets and no
 estimate at global route foretells.
@@ -69,20 +99,37 @@ Closed: specification and interface; RTL of every unit, frozen at commit
 2f0c4ec with one reviewed change (cfd64ef); reference model and two
 testbenches (12 runs of the main one, 100% of lines, 99.2% of branches; the
 gate testbench catches every mutant drawn, 100% and 100%); constraints by
-mode; synthesis, floorplan, grid, scan, clock trees, routing, ECO stage, GDS;
-hand-off views with their checks ([doc/integration.rst](doc/integration.rst));
-the flow release note ([doc/flow.rst](doc/flow.rst)); the project's checks; CI.
+mode; synthesis, floorplan, grid, scan with its order by clock leaf, clock
+trees, routing, ECO stage, GDS; hand-off views with their checks
+([doc/integration.rst](doc/integration.rst)); the flow release note
+([doc/flow.rst](doc/flow.rst)); the hold recovery of release 1.1; the
+project's checks; CI.
 
 Open, each with its row in [signoff/pending](signoff/pending):
 
 | Item | Figure | Run |
 |---|---|---|
-| Global-route capacitance correlation | 59.1% of 4,162 nets within 10%, target 90% | `make correlation`, signoff-10 |
+| Global-route capacitance correlation | 58.4% of 4,239 nets within 10%, target 90% | `make correlation`, signoff-12 |
 
 Also open, outside the pending list: the DMA's line addressing by parity is
 part of the interface and must be met by the video DMA; bit 21 of `FIELD_CP`
 is never set by a test; at a release only the main testbench counts for the
 mutants check (90% and 90%).
+
+Unchecked items:
+
+- Equivalence of the routed netlist (`make equiv-final`, part of
+  `make signoff`) proves all 1,266 compare points, the 420 outputs, the 675
+  macro pins and 171 register inputs, with the registers left free. It does
+  not pair registers one to one, so the 64 register points
+  (`u_filmblend.blend16[12]` and others) that the sign-off command's rtl check
+  leaves to 20,000 random cycles are proven only through the outputs and macro
+  pins that they drive, not one by one.
+- `scan_out` is compared by neither equivalence job, since the RTL ties it low;
+  the scan simulation shifts every chain instead.
+- Hold at the block's ports rests on the constraints' zero minimum delays at
+  the neighbours and on the 8 ps port margin. Flat timing with a top was not
+  run.
 
 Building and testing
 --------------------
@@ -90,8 +137,9 @@ Building and testing
 The test command is `tests/ci.sh` (CI runs it through `.ci/run`, which first
 installs what it needs). It runs the sign-off command on lock, design, bench,
 coverage and mutants, the flow through global placement and scan stitch with
-its constraint and floorplan checks, equivalence of that netlist to the RTL,
-and the early sign-off run on the placed layout.
+its constraint checks, the flow on through the clock tree and the scan order
+with the floorplan and scan check, equivalence of the stitched netlist to the
+RTL, and the early sign-off run on the placed layout.
 
 | Target | What it does |
 |---|---|
@@ -100,7 +148,7 @@ and the early sign-off run on the placed layout.
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make views-check`, `make test-views-check` | the views as an integrator reads them, and the same checks on bad copies |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project checks |
-| `make project-checks` | reset and scan simulations, clock report, correlation, stage margins, drop cross-check |
+| `make project-checks` | reset and scan simulations, clock report, correlation, stage margins, drop cross-check, equivalence of the routed netlist, hold census |
 | `make runs-picture`, `make unit-picture` | the pictures under `runs/` |
 
 Each stage saves a database and a DEF under `build/flow/` and is redone only
