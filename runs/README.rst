@@ -253,6 +253,25 @@ typical-only timing view and are estimates.
      - 
      - views checks pass (setup within 0.01 ps, clock-to-output within
        0.40 ps); 13 of 13 bad cases fail
+   * - ``signoff-13``
+     - 48c1722 (release 1.1), clean checkout
+     - ``make signoff``
+     - +89.4
+     - 0
+     - +1.4
+     - 0
+     - 0 (router markers 0)
+     - same layout as signoff-12; SIGNOFF PASS, 29 checks; correlation check
+       fails (58.4%)
+   * - ``release-1.1``
+     - 48c1722, the signoff-13 layout
+     - sign-off with ``--release``
+     - +89.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; mutants 90% and 90% by the main testbench
 
 Records:
 
@@ -273,6 +292,9 @@ Records:
   fixes of release 1.1 and its runs.
 - ``signoff_excerpt.txt``: the verdict lines of the release run
   (release-1.0).
+- ``release-1.1.rst``: the two sign-off runs of the release 1.1 commit.
+- ``signoff_excerpt_1.1.txt``: the verdict lines of the release run
+  (release-1.1).
 - ``final.png``: the final layout, drawn by ``flow/route_picture.tcl``
   (``make runs-picture``).
 - ``placement.png`` and ``placement_small.png``: the final placement coloured

@@ -52,10 +52,15 @@ network and 1.19 mW leakage (signoff-12).
 Release 1.1
 -----------
 
-Release 1.1 recovers the area and power that release 1.0 spent on hold cells,
-with the RTL unchanged. Its figures come from commit 73b9e0f (run
-`signoff-12`), and [runs/hold-recovery.rst](runs/hold-recovery.rst) records
-the causes, the fixes and the runs.
+Release 1.1 is commit 48c1722. It recovers the area and power that release
+1.0 spent on hold cells, with the RTL unchanged. Its figures come from commit
+73b9e0f (run `signoff-12`); the commits between change only documents,
+records and pictures. From a clean checkout of the release commit,
+`make signoff` (`signoff-13`) rebuilt the same layout, byte for byte, and the
+sign-off command with the release bars (`release-1.1`) gave SIGNOFF PASS on
+it, as [runs/release-1.1.rst](runs/release-1.1.rst) records.
+[runs/hold-recovery.rst](runs/hold-recovery.rst) keeps the causes, the fixes
+and the runs.
 
 | Figure | Release 1.0 (signoff-11) | Release 1.1 (signoff-12) |
 |---|---|---|
