@@ -30,8 +30,7 @@ signoff-11):
 A cell counts once, by the class of the end pin whose hold path is worst. The
 port row holds the paths that start at an input port, 412 of them into the
 data pins of the pass-through's first stage. By the pin type alone the split is
-4,456 scan-in, 734 functional data, 271 macro input and 71 other, which is the
-issue's 4,457, 733, 271 and 72 within one cell.
+4,456 scan-in, 734 functional data, 271 macro input and 71 other.
 
 The cells came in three steps: 2,346 after the tree, 4,074 after global route
 and 5,532 after the ECO. Before any repair only 697 endpoints violated hold at
