@@ -165,7 +165,7 @@ ir: $(FLOW_DIR)/ir_drop_report.txt
 	@python3 -c 'import sys, tomllib; given = tomllib.load(open(sys.argv[1], "rb")).get("power", {}).get("sources", {}); \
 	  made = tomllib.loads("[power]\n" + open(sys.argv[2]).read())["power"]["sources"]; \
 	  sys.exit(0 if given == made else "the [power] sources of " + sys.argv[1] + " differ from " + sys.argv[2])' \
-	  signoff/dei_top.toml $(FLOW_DIR)/power_sources.toml
+	  signoff/dei_top_common.toml $(FLOW_DIR)/power_sources.toml
 $(FLOW_DIR)/ir_drop_report.txt: $(FLOW_DIR)/final.odb flow/ir_drop.tcl $(FLOW_COMMON)
 	$(RUN_PNR) flow/ir_drop.tcl > $(FLOW_DIR)/ir_drop.log 2>&1 || { tail -20 $(FLOW_DIR)/ir_drop.log; exit 1; }
 
@@ -280,7 +280,7 @@ stage-margins: $(FLOW_DIR)/$(CTS_STAGE).odb $(FLOW_DIR)/final.odb $(EXTRACTED)
 
 # An own cross-check of the static drop, not the sign-off ir check
 ir-report: $(FLOW_DIR)/final.odb
-	scripts/ir_report.sh $(FLOW_DIR)/final.def signoff/dei_top.toml
+	scripts/ir_report.sh $(FLOW_DIR)/final.def signoff/dei_top_common.toml
 
 # Every test runs, even after one has failed.
 test-project-checks: $(FLOW_DIR)/synth/synth.v $(FLOW_DIR)/$(SCAN_STAGE).odb $(FLOW_DIR)/$(CTS_STAGE).odb \
