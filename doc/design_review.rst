@@ -5,7 +5,9 @@ The plan and the requirements were reviewed before design work by three
 independent reviews, each working concrete cases through the plan: ordinary
 operation, limits and mode changes, and budgets. The table keeps each finding,
 its fix in the specification, and the bench run or flow run that covers it.
-Bench runs are named by their plusargs (``test=NAME``).
+Bench runs are named by their plusargs (``test=NAME``). Rows DR-20 to DR-22
+cover ECO 1 (``film_disable``, version 2). They were worked through with the
+change and have had no independent review.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +180,30 @@ design was left alone.
        to a two-entry queue that writes in any cycle without a read, and an
        RTL assertion fails on a push into a full queue.
      - ``test=gaps`` (gaps of 1 to 8 and 20 to 60 cycles at every beat phase)
+   * - DR-20
+     - A ``CTRL`` write while a commit is pending changes ``film_disable``
+       in the register file while vclk may be copying the set, so a field
+       could start with a set that is neither the old nor the new one.
+     - serious
+     - Already built otherwise: the bits are part of the configuration set,
+       so the write is refused (``write_refused``) and nothing is stored.
+     - ``test=multiview`` (``CTRL`` write during a pending commit)
+   * - DR-21
+     - A bit that changes between two fields of one source, if read from the
+       register file or indexed by the pair's own source, could turn weave
+       off part-way through a field.
+     - serious
+     - The bits reach the cadence unit only through the active set, which is
+       loaded at a field start, and are indexed by the source latched at the
+       same field start.
+     - ``test=multiview`` (bit set and cleared across commits, checked from
+       field starts)
+   * - DR-22
+     - A reset of one domain alone with a bit set. After a cfg_clk reset
+       ``CTRL`` reads 0x00000001 while vclk's active set still disables film
+       for the source, and after a vclk reset alone the bit stays in effect.
+     - minor
+     - None: this is the rule of every set register (a reset of one domain
+       alone leaves vclk's sets as they were). Software commits again after a
+       cfg_clk reset.
+     - ``test=multiview`` (each domain reset alone with a bit set)

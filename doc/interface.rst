@@ -288,12 +288,13 @@ acknowledged and ignored.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0xDE10, [15:8] version 1, [7:0] ``DIRECTIONS``
-     - 0xDE100107
+     - [31:16] 0xDE10, [15:8] version, [7:0] ``DIRECTIONS``
+     - 0xDE100107 (version 1), 0xDE100207 (version 2)
    * - 0x001
      - ``CTRL``
      - RW, set
-     - [0] ``film_enable``
+     - [0] ``film_enable``, [7:4] ``film_disable`` (version 2), bit 4 + s
+       for source s
      - 0x00000001
    * - 0x002
      - ``COMMIT``
@@ -396,6 +397,31 @@ field start that follows it. "Status" registers change only by a status
 transfer at the end of a field's cadence walk. The reset values of the set
 are also vclk's values after power-up, when both resets are asserted
 together. A reset of one domain alone leaves vclk's sets as they were.
+
+A source whose ``film_disable`` bit is set takes the motion-adaptive result
+for every pair of its fields (``alpha`` = 0), as ``film_enable`` = 0 gives for
+all sources. Its cadence statistics, state machine and status registers
+(``SOURCEn``, ``FLAGSn`` and ``FIELD*``) run on unchanged, so software can
+still read what the source would lock to. The bits are part of the
+configuration set and take effect like ``film_enable``.
+
+Revisions
+---------
+
+The version field of ``ID`` tells the revisions apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Release
+     - Change
+   * - 1
+     - 1.0, 1.1
+     - First version. ``CTRL`` [7:4] read 0, and writes to them are ignored.
+   * - 2
+     - 1.2 (ECO 1)
+     - ``CTRL`` [7:4] ``film_disable`` turns film detection off per source.
 
 Outcomes where requests meet
 ----------------------------

@@ -231,8 +231,8 @@ Luma, for each missing sample x and each direction k from -D to D:
 14. Film blend. The weave partner's sample is ``wv = fw[x]`` when the
     field's partner is the previous field and ``wv = bw[x]`` when it is the
     next field. ``film_on`` is true when ``film_enable`` is set, the source's
-    mode is not video, and the region flag of the pair's region is set (see
-    Cadence). ``dc = |wv - lc|``,
+    ``film_disable`` bit is clear (version 2 only), the source's mode is not
+    video, and the region flag of the pair's region is set (see Cadence). ``dc = |wv - lc|``,
     ``alpha = film_on ? min(film_blend[min(dc >> 3, 15)], 16) : 0``,
     ``y = ((16 - alpha) * vma + alpha * wv + 8) >> 4``.
 
@@ -708,3 +708,15 @@ One change followed the second review (DR-17 in the design review): vclk keeps
 its commit answer and its configuration sets through a reset of its own, so a
 commit written during that reset is loaded when it ends. The same change adds
 the assertion on the history write queue. The outline is unchanged.
+
+Revisions
+---------
+
+Version 1 is the RTL in ``rtl/``, released as 1.0 and 1.1. Version 2 adds
+``film_disable`` (``CTRL`` [7:4]) and is built as ECO 1 on the routed
+database of release 1.1. Its RTL is version 1 with the patch in ``eco/eco1``,
+which adds the four bits to the configuration set ahead of ``film_enable``, so
+that every existing register keeps its name and bit positions. The bits pass
+through the register file, the pending set and the active set like the rest
+of the set, and the cadence unit clears the film flag of a pair whose field's
+source has its bit set. The flow document gives the ECO procedure.
