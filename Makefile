@@ -85,7 +85,11 @@ $(eval $(call stage,cts,$(FLOW_DIR)/place.odb $(TIMED),$(CTS_ARGS)))
 $(eval $(call stage,scan_order,$(FLOW_DIR)/cts.odb flow/scan.tcl))
 $(eval $(call stage,cts_repair,$(FLOW_DIR)/scan_order.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts_repair.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
+ifeq ($(ECO),)
 $(eval $(call stage,detail_route,$(FLOW_DIR)/global_route.odb))
+else
+include eco/$(ECO)/stages.mk
+endif
 $(eval $(call stage,eco,$(FLOW_DIR)/detail_route.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
 $(eval $(call stage,final,$(FLOW_DIR)/eco.odb $(TIMED)))
 
@@ -250,7 +254,8 @@ $(CHECK_TARGETS): export OPENROAD := $(OPENROAD)
 
 project-checks: $(PROJECT_CHECKS)
 
-reset-sim: $(FLOW_DIR)/synth/synth.v
+RESET_NETLIST ?= $(FLOW_DIR)/synth/synth.v
+reset-sim: $(RESET_NETLIST)
 	scripts/reset_sim.sh rtl
 	scripts/reset_sim.sh netlist $<
 
@@ -269,8 +274,9 @@ clock-report: $(FLOW_DIR)/final.odb $(EXTRACTED)
 
 # Hold cells of the final layout by end pin and by where launch and capture hang on the tree, and
 # the worst hold paths once the chains are ordered, before any repair
-hold-census: $(FLOW_DIR)/final.odb $(FLOW_DIR)/scan_order.odb
-	HOLD_CENSUS_BEFORE=scan_order scripts/hold_census.sh $(FLOW_DIR)
+HOLD_CENSUS_BEFORE ?= scan_order
+hold-census: $(FLOW_DIR)/final.odb $(FLOW_DIR)/$(HOLD_CENSUS_BEFORE).odb
+	HOLD_CENSUS_BEFORE=$(HOLD_CENSUS_BEFORE) scripts/hold_census.sh $(FLOW_DIR)
 
 correlation: $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/final.odb $(EXTRACTED)
 	scripts/correlation.sh $^ $(dir $(EXTRACTED))final_lengths.txt
@@ -293,3 +299,36 @@ test-project-checks: $(FLOW_DIR)/synth/synth.v $(FLOW_DIR)/$(SCAN_STAGE).odb $(F
 	tests/check_stage_margins.sh $(FLOW_DIR)/$(CTS_STAGE).odb $(FLOW_DIR)/final.odb $(EXTRACTED) || status=1; \
 	tests/check_ir_report.sh $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb || status=1; \
 	exit $$status
+
+# ECO 1
+# The frozen design's RTL, testbench and flow stay as released. The ECO's changes are patches in
+# eco/eco1, applied to a copy of rtl/ and tb/, and the ECO is a script on the routed database of
+# the block, in a flow folder of its own. That folder runs the block's synthesis on the patched
+# copy, then the ECO's own stages up to the routed database, then the block's ECO and final
+# stages, GDS and checks.
+ECO1_DIR := $(abspath build/eco1)
+ECO1_RTL = $(filter-out models/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/eco1/design.json))
+ECO1_MAKE = $(MAKE) ECO=eco1 FLOW_DIR=$(ECO1_DIR)/flow DESIGN=eco/eco1/design.json RTL_FILES="$(ECO1_RTL)" \
+            CHECKS_DIR=$(ECO1_DIR)/checks ECO_START=$(abspath $(FLOW_DIR))/final.odb
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+.PHONY: eco1-src eco1 eco1-signoff eco1-checks
+eco1-src: $(ECO1_DIR)/src/patched
+$(ECO1_DIR)/src/patched: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+eco1: $(FLOW_DIR)/final.odb eco1-src
+	$(ECO1_MAKE) gds
+	@cat $(ECO1_DIR)/flow/eco1_insert.txt | head -3
+	@cat $(ECO1_DIR)/flow/final_report.txt
+
+# The ECO's own project checks. The correlation belongs to the block's flow and stage margins to
+# its tree stage, so neither is run on the ECO.
+ECO1_CHECKS = reset-sim scan-sim clock-report ir-report equiv-final hold-census
+eco1-checks: eco1
+	@status=0; for check in $(ECO1_CHECKS); do \
+	  $(ECO1_MAKE) $$check RESET_NETLIST=$(ECO1_DIR)/flow/final.v HOLD_CENSUS_BEFORE=eco1_insert || status=1; \
+	done; exit $$status

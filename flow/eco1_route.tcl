@@ -1,0 +1,35 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage eco1_insert
+set_propagated_clock [all_clocks]
+source $flow_dir/eco1_touched.tcl
+set block [ord::get_db_block]
+
+# ROUTE THE CHANGED NETS
+# Only nets whose pins changed lose their wires, and every other net keeps its wiring.
+global_route -start_incremental
+foreach name $eco_touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "touched net $name is gone" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "eco route: [llength $eco_touched] nets routed again"
+
+set layers [split $signal_layers -]
+detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
+  -output_drc $flow_dir/detail_route_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
+if {$antennas} { error "$antennas antenna violations after routing" }
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage detail_route
+
+# EXTRACTION
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $flow_dir/detail_route.spef
