@@ -174,13 +174,16 @@ $(FLOW_DIR)/ir_drop_report.txt: $(FLOW_DIR)/final.odb flow/ir_drop.tcl $(FLOW_CO
 	$(RUN_PNR) flow/ir_drop.tcl > $(FLOW_DIR)/ir_drop.log 2>&1 || { tail -20 $(FLOW_DIR)/ir_drop.log; exit 1; }
 
 # SIGN-OFF
-# The layout is rebuilt as far as the GDS, the sign-off command judges it, and the project's own
-# checks follow, whatever the verdict.
+# The block's layout is rebuilt as far as the GDS and ECO 1 is made on it. The sign-off command
+# judges each configuration, and the project's own checks follow, whatever the verdicts.
 PROJECT_CHECKS ?=
 SIGNOFF_OUT ?= build/signoff/dei_top
-signoff: gds
+ECO1_SIGNOFF_OUT ?= build/signoff/dei_top_eco1
+signoff: gds eco1
 	signoff run signoff/dei_top.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	signoff run signoff/dei_top_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # CHECKS
@@ -285,8 +288,9 @@ stage-margins: $(FLOW_DIR)/$(CTS_STAGE).odb $(FLOW_DIR)/final.odb $(EXTRACTED)
 	scripts/stage_margins.sh $^
 
 # An own cross-check of the static drop, not the sign-off ir check
+IR_CONFIG ?= signoff/dei_top.toml
 ir-report: $(FLOW_DIR)/final.odb
-	scripts/ir_report.sh $(FLOW_DIR)/final.def signoff/dei_top_common.toml
+	scripts/ir_report.sh $(FLOW_DIR)/final.def $(IR_CONFIG)
 
 # Every test runs, even after one has failed.
 test-project-checks: $(FLOW_DIR)/synth/synth.v $(FLOW_DIR)/$(SCAN_STAGE).odb $(FLOW_DIR)/$(CTS_STAGE).odb \
@@ -325,10 +329,23 @@ eco1: $(FLOW_DIR)/final.odb eco1-src
 	@cat $(ECO1_DIR)/flow/eco1_insert.txt | head -3
 	@cat $(ECO1_DIR)/flow/final_report.txt
 
+# The ECO's new cells highlighted in the area that holds them, committed under runs/
+.PHONY: eco1-picture
+eco1-picture: eco1 flow/eco_picture.tcl
+	PICTURE_DEF=$(ECO1_DIR)/flow/final.def PICTURE=runs/eco1_area.png ECO_CELLS=$(ECO1_DIR)/flow/eco1_touched.tcl \
+	  $(OPENROAD) -gui flow/eco_picture.tcl > $(ECO1_DIR)/picture.log 2>&1 || { tail $(ECO1_DIR)/picture.log; exit 1; }
+	@grep "^new cells" $(ECO1_DIR)/picture.log
+
+# The patch finder on small cases: a change that random values miss, and bad inputs
+.PHONY: test-eco-cones
+test-eco-cones: $(SETUP_DIR)/cells.tcl
+	CHECKS_DIR=$(CHECKS_DIR) tests/check_eco_cones.sh
+
 # The ECO's own project checks. The correlation belongs to the block's flow and stage margins to
 # its tree stage, so neither is run on the ECO.
 ECO1_CHECKS = reset-sim scan-sim clock-report ir-report equiv-final hold-census
 eco1-checks: eco1
 	@status=0; for check in $(ECO1_CHECKS); do \
-	  $(ECO1_MAKE) $$check RESET_NETLIST=$(ECO1_DIR)/flow/final.v HOLD_CENSUS_BEFORE=eco1_insert || status=1; \
+	  $(ECO1_MAKE) $$check RESET_NETLIST=$(ECO1_DIR)/flow/final.v HOLD_CENSUS_BEFORE=eco1_insert \
+	    IR_CONFIG=signoff/dei_top_eco1.toml || status=1; \
 	done; exit $$status

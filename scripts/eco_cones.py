@@ -186,8 +186,11 @@ def constant_value(text):
 
 class Netlist:
     def __init__(self, path, cells):
-        with open(path) as file:
-            tokens = tokenize(file.read())
+        try:
+            with open(path) as file:
+                tokens = tokenize(file.read())
+        except OSError as error:
+            fail(f"cannot read {path}: {error.strerror}")
         self.inputs, self.outputs = [], []
         self.instances = {}   # name -> (master, {pin: net})
         self.aliases = {}
