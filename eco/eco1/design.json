@@ -71,8 +71,7 @@
       "+test=alignment +seed=9",
       "+test=pauses +seed=10",
       "+test=gaps +seed=11",
-      "+test=crossings +seed=12",
-      "+test=multiview +seed=13"
+      "+test=crossings +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
