@@ -87,10 +87,10 @@ $(eval $(call stage,cts_repair,$(FLOW_DIR)/scan_order.odb $(TIMED),$(HOLD_REPAIR
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts_repair.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
 ifeq ($(ECO),)
 $(eval $(call stage,detail_route,$(FLOW_DIR)/global_route.odb))
+$(eval $(call stage,eco,$(FLOW_DIR)/detail_route.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
 else
 include eco/$(ECO)/stages.mk
 endif
-$(eval $(call stage,eco,$(FLOW_DIR)/detail_route.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
 $(eval $(call stage,final,$(FLOW_DIR)/eco.odb $(TIMED)))
 
 floorplan: $(FLOW_DIR)/grid.odb
@@ -315,7 +315,7 @@ ECO1_RTL = $(filter-out models/%,$(shell python3 -c 'import json, sys; print(" "
 ECO1_MAKE = $(MAKE) ECO=eco1 FLOW_DIR=$(ECO1_DIR)/flow DESIGN=eco/eco1/design.json RTL_FILES="$(ECO1_RTL)" \
             CHECKS_DIR=$(ECO1_DIR)/checks ECO_START=$(abspath $(FLOW_DIR))/final.odb
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
-.PHONY: eco1-src eco1 eco1-signoff eco1-checks
+.PHONY: eco1-src eco1 eco1-checks
 eco1-src: $(ECO1_DIR)/src/patched
 $(ECO1_DIR)/src/patched: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	rm -rf $(@D)
@@ -336,6 +336,13 @@ eco1-picture: eco1 flow/eco_picture.tcl
 	  $(OPENROAD) -gui flow/eco_picture.tcl > $(ECO1_DIR)/picture.log 2>&1 || { tail $(ECO1_DIR)/picture.log; exit 1; }
 	@grep "^new cells" $(ECO1_DIR)/picture.log
 
+# The nets that the ECO added, removed, reconnected or rerouted, against the block's final DEF,
+# with the changed net nearest each rerouted one
+.PHONY: eco1-nets
+eco1-nets: eco1
+	@mkdir -p $(ECO1_DIR)/checks
+	python3 scripts/eco_nets.py $(FLOW_DIR)/final.def $(ECO1_DIR)/flow/final.def --report $(ECO1_DIR)/checks/eco1_nets.txt
+
 # The patch finder on small cases: a change that random values miss, and bad inputs
 .PHONY: test-eco-cones
 test-eco-cones: $(SETUP_DIR)/cells.tcl
@@ -344,7 +351,7 @@ test-eco-cones: $(SETUP_DIR)/cells.tcl
 # The ECO's own project checks. The correlation belongs to the block's flow and stage margins to
 # its tree stage, so neither is run on the ECO.
 ECO1_CHECKS = reset-sim scan-sim clock-report ir-report equiv-final hold-census
-eco1-checks: eco1
+eco1-checks: eco1 eco1-nets
 	@status=0; for check in $(ECO1_CHECKS); do \
 	  $(ECO1_MAKE) $$check RESET_NETLIST=$(ECO1_DIR)/flow/final.v HOLD_CENSUS_BEFORE=eco1_insert \
 	    IR_CONFIG=signoff/dei_top_eco1.toml || status=1; \

@@ -6,7 +6,7 @@ source $flow_dir/eco1_touched.tcl
 set block [ord::get_db_block]
 
 # ROUTE THE CHANGED NETS
-# Only nets whose pins changed lose their wires, and every other net keeps its wiring.
+# Only nets whose pins changed lose their wires and are routed again.
 global_route -start_incremental
 foreach name $eco_touched {
   set net [$block findNet $name]
@@ -16,9 +16,12 @@ foreach name $eco_touched {
 global_route -end_incremental
 puts "eco route: [llength $eco_touched] nets routed again"
 
+# Every other net's wiring is held as special wiring while the router runs, so that it routes the
+# changed nets around it and moves no neighbour.
+source flow/eco_hold.tcl
 set layers [split $signal_layers -]
-detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
-  -output_drc $flow_dir/detail_route_drc.rpt -verbose 1
+eco_route_held $eco_touched {M1 V1 M2 V2 M3} 0.1 -bottom_routing_layer [lindex $layers 0] \
+  -top_routing_layer [lindex $layers 1] -output_drc $flow_dir/detail_route_drc.rpt -verbose 1
 
 set antennas [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
 if {$antennas} { error "$antennas antenna violations after routing" }

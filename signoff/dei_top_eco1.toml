@@ -33,6 +33,32 @@ except = [
   "_63618_", "_63619_", "rebuffer292",
 ]
 
+# ECO TARGETS
+# Derived from the change in runs/eco1.rst. The patch holds 131 cells of the new netlist (119
+# gates and 12 registers); the sweep removes the 91 gates of the old cones; the repair resizes
+# three input buffers and adds no cell. The nets whose pins change are the 460 that the insert
+# stage lists (131 new and 329 reconnected), and the 91 nets of removed drivers count as rerouted
+# too. The router holds every other net's wiring and lets go only those that shut a new cell in or
+# lie within 0.1 um of a violation that it cannot mend around them: 30 of them changed, and the
+# repair rerouted the 4 nets of its resized buffers. Each of these 34 is listed in runs/eco1.rst.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 91
+
+# Twice the patch's 131 cells, and no repair cell
+[[goal]]
+figure = "cells_added"
+max = 262
+
+# 460 nets with changed pins, 91 nets removed with their drivers, 34 more
+[[goal]]
+figure = "nets_rerouted"
+max = 585
+
 # BENCHES
 
 # The root clock gate is watched from inside the design, which the main bench may not do.
