@@ -285,6 +285,97 @@ few picoseconds at most. The ECO stage repairs the routed database only where
 something violates or hold is under its margin, keeps every unchanged cell in
 place and routes again only the nets of new or changed cells.
 
+Functional ECO
+--------------
+
+A late change of function is made on the routed database of a release, so
+that the rest of the layout keeps its timing and its sign-off. The released
+RTL, testbench and scripts stay as they are and ``make`` still rebuilds the
+release's database from them. The change is a set of patches in ``eco/NAME``
+(RTL, model and testbench), which ``make`` applies to a copy in
+``build/NAME/src``, and the ECO has a flow folder (``build/NAME/flow``) and a
+sign-off configuration of its own. ECO 1 (``make eco1``) is the first and is
+the pattern for the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Reads, writes
+   * - Synthesis
+     - ``tools/synth.tcl``
+     - patched RTL, with the release's settings; ``synth/synth.v``
+   * - Cones
+     - ``scripts/eco_cones.py``
+     - release's ``final.v`` and the new netlist; ``patch.tcl``, ``cones.txt``
+   * - Insert
+     - ``flow/eco1_insert.tcl``
+     - release's ``final.odb`` and the patch; ``eco1_insert``
+   * - Route
+     - ``flow/eco1_route.tcl``, ``flow/eco_hold.tcl``
+     - ``eco1_insert``; ``detail_route`` and its SPEF
+   * - Repair
+     - ``flow/eco1_repair.tcl`` (the block's ``flow/eco.tcl`` with held
+       wiring)
+     - ``detail_route``; ``eco``
+   * - Final
+     - ``flow/final.tcl``
+     - as for the block
+   * - Nets
+     - ``scripts/eco_nets.py`` (``make eco1-nets``)
+     - both final DEFs; each net new, removed, reconnected or rerouted
+   * - GDS
+     - ``flow/merge_gds.py``
+     - ``final.def``; ``final.gds``
+
+No tool computes a functional patch, so the cones step finds it. Both
+netlists share the names of their registers, clock gates and macros, and are
+cut there. They are simulated on the same random values at the cuts, and a net
+of the new netlist whose values equal those of a routed net is taken from the
+layout. Gates are copied from the new netlist behind every register input,
+macro input or output whose values differ, back to such nets. Random values
+cannot tell apart nets that differ only in rare states (an address decode), so
+ABC's equivalence checker then proves every pair taken as equal, and each
+counterexample, with a few hundred patterns near it, joins the simulation
+until the proof holds. The result is exact, and the sign-off command's own
+equivalence check proves it again on the final netlist.
+
+The insert step adds the copied gates as they are and each new register as a
+scan flop of the same size and flavour. A changed input takes its new net
+where its own buffers begin, so hold buffers in front of it stay. Gates whose
+outputs no longer drive anything are swept, back through their inputs. New
+cells start at the mean of the pins on their nets, and a new register also
+counts the register of the nearest index in its own array. Only new cells are
+legalized, with every start cell locked. Each new flop hangs on the leaf of the
+nearest flop under the same clock gate, and joins the scan chain right after
+that flop, so the chain's ports, clock and leaf runs are kept. The route step
+removes the wires of the nets whose pins changed and routes those nets alone.
+
+The detailed router rips up and moves neighbours to make room, whatever their
+wire type, but never moves special wiring. The route therefore holds every
+other net: its wire is detached and kept in the block, and a copy of its shapes
+stands as special wiring while the router runs; then the copies go and each
+kept wire returns to its net unchanged (``flow/eco_hold.tcl``). Where a new
+cell has no pin access under held wires, the nets whose wires on M1 to M3
+cross it are let go; where the router leaves violations that it cannot mend
+around held wires, the nets within 0.1 um of each are let go; and the route
+goes on from the wires it has, for at most eight rounds, and fails if it does
+not close. The block's ECO stage then repairs setup and hold where something
+violates, with every unchanged cell locked, and routes the nets of the cells it
+changed the same way. ``make eco1-nets`` lists every net that differs from the
+release's layout, with the changed net nearest each rerouted one.
+
+A metal-only ECO would keep every cell and fill in place (the ``base_layers``
+item of ``[frozen]``), so it needs spare cells placed in the release's own
+layout. This block has none. It would need spare gates of the few types that
+the patch can be mapped onto (NAND, NOR, inverter, AOI22 and OAI22, a mux),
+spare scan flops and hold buffers, placed by unit after global placement with
+tied inputs, and about 150 of them near the register file and the cadence
+unit to take a change of ECO 1's size. The cones step would then map its
+patch onto the free spares instead of copying gates, and the insert step would
+only connect them.
+
 What a partition brings
 -----------------------
 

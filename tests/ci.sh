@@ -28,5 +28,10 @@ step place_check_tests make test-checks
 step equivalence make equiv EQUIV_STAGE=scan_stitch
 step early_signoff signoff run signoff/dei_top.toml --early build/flow/scan_stitch.def
 
+# ECO 1: its patched RTL and testbench, and its patch finder on small cases
+step eco1_sources make eco1-src
+step eco1_function signoff run signoff/dei_top_eco1.toml --only design,bench,coverage,mutants --out build/signoff/ci-eco1
+step eco_cones_tests make test-eco-cones
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
