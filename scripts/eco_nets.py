@@ -215,7 +215,7 @@ def main():
                     for gy in range(b[1] // cell - radius, b[3] // cell + radius + 1):
                         for other, other_name in grid.get((gx, gy), []):
                             distance = gap(b, other) / units
-                            if best is None or distance < best[0]:
+                            if best is None or (distance, other_name) < best:
                                 best = (distance, other_name)
                             found = True
                 if found:
