@@ -61,7 +61,7 @@
      candidate.delete();
      candidate_set.delete();
      candidate_alive.delete();
-@@ -2242,6 +2268,450 @@
+@@ -2242,6 +2268,454 @@
      status_check("after the overlapping resets");
    endtask
  
@@ -312,24 +312,28 @@
 +    status_check("multiview locked");
 +    multiview_judged(1, 4'b0000, "no source disabled");
 +
-+    // each source alone disabled, then two, then all, then film_enable = 0 with bits set
-+    for (int k = 0; k < 4; k++) begin
-+      int s;
-+      s = (d + 1 + k) % 4;
-+      ctrl_commit(ctrl_disable(4'(1 << s)));
-+      multiview_judged(1, 4'(1 << s), $sformatf("source %0d disabled", s));
-+      source_reads(4'b1111, $sformatf("source %0d disabled", s));
++    // each source alone disabled, then two, then all, then film_enable = 0 with bits set; one
++    // loop keeps the simulator's build of this test small
++    for (int k = 0; k < 8; k++) begin
++      bit [3:0] bits;
++      bit film;
++      string where;
++      film = 1;
++      case (k)
++        0, 1, 2, 3: begin
++          bits = 4'(1 << ((d + 1 + k) % 4));
++          where = $sformatf("source %0d disabled", (d + 1 + k) % 4);
++        end
++        4: begin bits = 4'b1010; where = "sources 1 and 3 disabled"; end
++        5: begin bits = 4'b0101; where = "sources 0 and 2 disabled"; end
++        6: begin bits = 4'b1111; where = "all sources disabled"; end
++        default: begin bits = 4'(1 << d); film = 0; where = "film_enable 0"; end
++      endcase
++      ctrl_commit(ctrl_disable(bits, film));
++      multiview_judged(1, film ? bits : 4'b1111, where);
++      source_reads(4'b1111, where);
 +    end
-+    ctrl_commit(ctrl_disable(4'b1010));
-+    multiview_judged(1, 4'b1010, "sources 1 and 3 disabled");
-+    ctrl_commit(ctrl_disable(4'b0101));
-+    multiview_judged(1, 4'b0101, "sources 0 and 2 disabled");
-+    ctrl_commit(ctrl_disable(4'b1111));
-+    multiview_judged(1, 4'b1111, "all sources disabled");
-+    ctrl_commit(ctrl_disable(4'(1 << d), 0));
-+    multiview_judged(1, 4'b1111, "film_enable 0");
 +    status_check("multiview after the bits");
-+    source_reads(4'b1111, "after the bits");
 +
 +    // the bit cleared and set across commits racing the field start of its source
 +    ctrl_commit(ctrl_disable(4'(1 << d)));
@@ -512,13 +516,14 @@
    // MAIN
    initial begin : watchdog
      real limit_us;
-@@ -2281,12 +2751,20 @@
+@@ -2281,7 +2755,15 @@
        "sources": test_sources();
        "commit": test_commit();
        "resets": test_resets();
 -      "film": test_film();
 +      // The bench has twelve runs, so the multiview test follows the film test in one run,
-+      // after both resets, from the state of power-up.
++      // after both resets, from the state of power-up. It has no case of its own: Verilator
++      // inlines each call, and a second copy of the test tripled the bench's build time.
 +      "film": begin
 +        test_film();
 +        both_resets_again();
@@ -528,9 +533,3 @@
        "edges": test_edges();
        "alignment": test_alignment();
        "pauses": test_pauses();
-       "gaps": test_gaps();
-       "crossings": test_crossings();
-+      "multiview": test_multiview();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-     wait_idle(40);
