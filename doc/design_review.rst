@@ -7,7 +7,9 @@ operation, limits and mode changes, and budgets. The table keeps each finding,
 its fix in the specification, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=NAME``). Rows DR-20 to DR-22
 cover ECO 1 (``film_disable``, version 2). They were worked through with the
-change and have had no independent review.
+change and have had no independent review. Their multiview test is part of
+ECO 1's testbench patch and runs after the film test, with both resets
+between, in the run ``test=film``, since the bench allows twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +189,7 @@ design was left alone.
      - serious
      - Already built otherwise: the bits are part of the configuration set,
        so the write is refused (``write_refused``) and nothing is stored.
-     - ``test=multiview`` (``CTRL`` write during a pending commit)
+     - ``test=film``, its multiview part (``CTRL`` write during a pending commit)
    * - DR-21
      - A bit that changes between two fields of one source, if read from the
        register file or indexed by the pair's own source, could turn weave
@@ -196,7 +198,7 @@ design was left alone.
      - The bits reach the cadence unit only through the active set, which is
        loaded at a field start, and are indexed by the source latched at the
        same field start.
-     - ``test=multiview`` (bit set and cleared across commits, checked from
+     - ``test=film``, its multiview part (bit set and cleared across commits, checked from
        field starts)
    * - DR-22
      - A reset of one domain alone with a bit set. After a cfg_clk reset
@@ -206,4 +208,4 @@ design was left alone.
      - None: this is the rule of every set register (a reset of one domain
        alone leaves vclk's sets as they were). Software commits again after a
        cfg_clk reset.
-     - ``test=multiview`` (each domain reset alone with a bit set)
+     - ``test=film``, its multiview part (each domain reset alone with a bit set)

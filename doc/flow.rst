@@ -366,6 +366,13 @@ violates, with every unchanged cell locked, and routes the nets of the cells it
 changed the same way. ``make eco1-nets`` lists every net that differs from the
 release's layout, with the changed net nearest each rerouted one.
 
+In ECO 1 (run ``eco1-b``, ``runs/eco1.rst``) the cones step found 19 changed
+points and copied 119 gates and 12 registers, the sweep removed 91 gates, and
+585 nets differ from release 1.1's layout: 551 new, removed or reconnected,
+30 neighbours that the router was let to move, and 4 nets of buffers that the
+repair resized. No start cell moved. The stages from the patched RTL to the
+GDS took about 14 minutes at 8 threads, 6 of them in the cones step.
+
 A metal-only ECO would keep every cell and fill in place (the ``base_layers``
 item of ``[frozen]``), so it needs spare cells placed in the release's own
 layout. This block has none. It would need spare gates of the few types that

@@ -15,3 +15,19 @@ dei_top,setup_slack_ns,0.0894
 dei_top,synth_cells,37304
 dei_top,timed_endpoints,52550
 dei_top,wire_length_um,315285
+dei_top_eco1,bench_cycles,21143
+dei_top_eco1,bench_latency_cycles,18
+dei_top_eco1,bench_line_cycles,994
+dei_top_eco1,cell_area_um2,7569.69
+dei_top_eco1,core_area_um2,23437.9
+dei_top_eco1,die_area_um2,24791.1
+dei_top_eco1,excepted_endpoints,3236
+dei_top_eco1,exceptions,10
+dei_top_eco1,hold_slack_ns,0.001638
+dei_top_eco1,max_delays_ns,0.909
+dei_top_eco1,period_ns,0.909
+dei_top_eco1,power_mw,74.4034
+dei_top_eco1,setup_slack_ns,0.0894
+dei_top_eco1,synth_cells,37232
+dei_top_eco1,timed_endpoints,52598
+dei_top_eco1,wire_length_um,316848
