@@ -272,6 +272,64 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 29 checks; mutants 90% and 90% by the main testbench
+   * - ``eco1-a``
+     - 1627db5 with an early testbench patch, working checkout
+     - ECO 1 to GDS; sign-off of ``dei_top_eco1``
+     - +89.4
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 44,933 instances; SIGNOFF FAIL on design (13 bench runs) and record;
+       628 nets rerouted
+   * - ``hold-1`` to ``hold-8``
+     - working checkout between 5dd4196 and a5ac224
+     - ECO 1 to GDS, the route holding wiring
+     - 
+     - 
+     - 
+     - 
+     - closed in four; stopped or left violations in four
+     - 607 to 585 nets differ from release 1.1 (``runs/eco1.rst``)
+   * - ``eco1-b``
+     - a5ac224, working checkout
+     - ECO 1 to GDS, ``make eco1-checks``, sign-off with ``--record``
+     - +89.4
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 44,933 instances; 585 nets rerouted; SIGNOFF PASS, 29 checks; wrote the ``dei_top_eco1`` rows of ``signoff.csv``
+   * - ``tb-b``
+     - 34b29cc, working checkout
+     - sign-off of ``dei_top_eco1``, design, bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS; lines 100%, branches 99.2%, mutants 30 of 30 and 20 of 20
+   * - ``r11-rebuild``
+     - 48c1722 (release 1.1), clean checkout
+     - ``make gds``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final DEF byte for byte that of ``signoff-14``'s block
+   * - ``signoff-14``
+     - 4a38247 (release 1.2), clean checkout
+     - ``make signoff``
+     - +89.4 (block), +89.4 (ECO)
+     - 0
+     - +1.4 (block), +1.6 (ECO)
+     - 0
+     - 0 (router markers 0)
+     - block: same layout and figures as signoff-13, SIGNOFF PASS, 29
+       checks, correlation check fails (58.4%); ECO: same layout and figures
+       as eco1-b, SIGNOFF PASS, 30 checks (record compared); every project
+       check of the ECO passes
 
 Records:
 
@@ -295,6 +353,12 @@ Records:
 - ``release-1.1.rst``: the two sign-off runs of the release 1.1 commit.
 - ``signoff_excerpt_1.1.txt``: the verdict lines of the release run
   (release-1.1).
+- ``eco1.rst``: ECO 1 (release 1.2): the change, the cones, the new cells, the
+  nets rerouted, timing before and after, and its runs.
+- ``eco1_area.png``: the ECO's new cells in the part of the core that holds
+  them, drawn by ``flow/eco_picture.tcl`` (``make eco1-picture``).
+- ``release-1.2.rst`` and ``signoff_excerpt_1.2.txt``: the sign-off runs of the
+  release 1.2 commit and their verdict lines.
 - ``final.png``: the final layout, drawn by ``flow/route_picture.tcl``
   (``make runs-picture``).
 - ``placement.png`` and ``placement_small.png``: the final placement coloured

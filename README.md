@@ -49,6 +49,57 @@ Figures through the macros rest on their typical-only timing view and are
 estimates. The workload power is 74.40 mW, of which 6.23 mW is the clock
 network and 1.19 mW leakage (signoff-12).
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 4a38247. It is release 1.1 with ECO 1: `CTRL` [7:4]
+`film_disable` turns film detection off per source, and `ID` reads version 2
+(0xDE100207). The change is made as a functional ECO on release 1.1's routed
+database: the RTL, testbench and flow of release 1.1 stay as they are, the
+ECO's RTL, model and testbench changes are patches in `eco/eco1`, and its
+stages and sign-off configuration (`signoff/dei_top_eco1.toml`) are its own.
+[runs/eco1.rst](runs/eco1.rst) records the change, the cones, the new cells,
+the nets rerouted, and the timing before and after; the procedure is in
+[doc/flow.rst](doc/flow.rst) (Functional ECO). From a clean checkout of the
+release commit, `make signoff` (`signoff-14`) built release 1.1's layout byte
+for byte, ECO 1 on it (byte for byte that of `eco1-b`), and gave SIGNOFF PASS
+on both configurations, with every project check passing but the block's
+listed correlation miss. The sign-off command with the release bars on both layouts (runs `release-1.2` and `release-1.2-eco1`) is not yet recorded here.
+[runs/release-1.2.rst](runs/release-1.2.rst) records the runs.
+
+Figures from run `eco1-b` (layout of commit a5ac224, working checkout) unless a row names
+another run.
+
+| Target | Specification | ECO 1 | Run |
+|---|---|---|---|
+| vclk setup, SS, 5% OCV, extracted | 909 ps, slack >= 0 | +89.4 ps | eco1-b |
+| Hold, FF and SS | slack >= 0 | +1.6 ps (FF), +21.7 ps (SS) | eco1-b |
+| Scan shift at 200 MHz, 16 chains | slack >= 0, chains shift | +525.6 ps; 16 chains pass with the 12 new flops | eco1-b; `make eco1-checks` |
+| vclk skew | at most 30 ps | 19.9 ps (clock report), 22.6 ps (sign-off) | `make eco1-checks`, eco1-b |
+| Line-store read to window head | one cycle | +336.1 ps at SS, extracted | eco1-b, final report |
+| Latency, input to output register | 18 cycles | 18 | bench, eco1-b |
+| Largest line, 1,920 pixels | at most 1,024 cycles | 994 | bench, eco1-b |
+| Outline and locked limits | unchanged | outline, ports, pins, pin order, placement, M8 and M9 unchanged; limits equal to the block's | eco1-b (`[frozen]`, lock) |
+| Cells moved, removed, added; nets rerouted | goals 0, 91, 262, 585 | 0, 91, 131 (3 resized), 585 | eco1-b |
+| Instances | | 44,933 plus nine macros | eco1-b, final report |
+| Static drop per rail | at most 2.5% | 1.47% (10.32 mV) | eco1-b |
+| DRC and LVS | clean | 0 violations, LVS pass | eco1-b |
+| Equivalence, ECO netlist to patched RTL | equivalent | 1,266 of 1,266 compare points | `make eco1-checks` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | eco1-b; release runs in [runs/release-1.2.rst](runs/release-1.2.rst) |
+
+The workload power is 74.40 mW, as in release 1.1 (clock 6.23 mW, leakage
+1.19 mW, eco1-b). Coverage by the patched testbench is 100% of lines and 99.2%
+of branches, and the mutants check catches 30 of 30 and 20 of 20 with the gate
+testbench (90% and 90% by the main testbench alone, as in release 1.1).
+
+How each release is built:
+
+| Release | Commit | Build |
+|---|---|---|
+| 1.2 | 4a38247 | `make signoff`: release 1.1's layout, then ECO 1 on it (`make eco1`), then both sign-off configurations and the project checks |
+| 1.1 | 48c1722 | `make signoff` on a checkout of 48c1722 |
+| 1.0 | 0437c65 | `make signoff` on a checkout of 0437c65 |
+
 Release 1.1
 -----------
 
@@ -107,7 +158,8 @@ gate testbench catches every mutant drawn, 100% and 100%); constraints by
 mode; synthesis, floorplan, grid, scan with its order by clock leaf, clock
 trees, routing, ECO stage, GDS; hand-off views with their checks
 ([doc/integration.rst](doc/integration.rst)); the flow release note
-([doc/flow.rst](doc/flow.rst)); the hold recovery of release 1.1; the
+([doc/flow.rst](doc/flow.rst)); the hold recovery of release 1.1; ECO 1
+(release 1.2) with its patches, stages, sign-off configuration and checks; the
 project's checks; CI.
 
 Open, each with its row in [signoff/pending](signoff/pending):
@@ -115,6 +167,15 @@ Open, each with its row in [signoff/pending](signoff/pending):
 | Item | Figure | Run |
 |---|---|---|
 | Global-route capacitance correlation | 58.4% of 4,239 nets within 10%, target 90% | `make correlation`, signoff-12 |
+
+Also open for ECO 1: the design review's rows DR-20 to DR-22 were worked
+through with the change and have had no independent review; the ECO's hold at
+the fast corner keeps only the flow's 3 ps margin (vclk +1.4 ps at sign-off in
+release 1.1, +1.6 ps in ECO 1); 30 neighbours of the changed nets were
+rerouted, each listed in [runs/eco1.rst](runs/eco1.rst); the new vclk flops
+joined their neighbours' chains, so the longest vclk chain grew from 802 to 808
+flops (0.9%) and two chains changed their inversion; the block carries no
+spare cells, so a metal-only ECO is not possible on it.
 
 Also open, outside the pending list: the DMA's line addressing by parity is
 part of the interface and must be met by the video DMA; bit 21 of `FIELD_CP`
@@ -144,7 +205,9 @@ installs what it needs). It runs the sign-off command on lock, design, bench,
 coverage and mutants, the flow through global placement and scan stitch with
 its constraint checks, the flow on through the clock tree and the scan order
 with the floorplan and scan check, equivalence of the stitched netlist to the
-RTL, and the early sign-off run on the placed layout.
+RTL, and the early sign-off run on the placed layout; then it builds ECO 1's
+patched sources, runs the sign-off command on their design, bench, coverage
+and mutants through the ECO's configuration, and the ECO cones step's tests.
 
 | Target | What it does |
 |---|---|
@@ -152,7 +215,12 @@ RTL, and the early sign-off run on the placed layout.
 | `make route`, `make final`, `make gds` | clock tree, routing, ECO, final layout and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make views-check`, `make test-views-check` | the views as an integrator reads them, and the same checks on bad copies |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project checks |
+| `make signoff` | everything from a clean checkout to GDS, ECO 1 on it, then the sign-off command on both configurations and the project checks of each |
+| `make eco1-src` | ECO 1's patches applied to a copy of `rtl/` and `tb/` in `build/eco1/src` |
+| `make eco1` | ECO 1 on the block's final database, to its GDS, in `build/eco1/flow` |
+| `make eco1-checks` | the project checks on the ECO layout, and `make eco1-nets`, the nets that differ from the block's layout |
+| `make eco1-picture` | `runs/eco1_area.png`, the ECO's new cells |
+| `make test-eco-cones` | the ECO cones step on small cases, bad ones among them |
 | `make project-checks` | reset and scan simulations, clock report, correlation, stage margins, drop cross-check, equivalence of the routed netlist, hold census |
 | `make runs-picture`, `make unit-picture` | the pictures under `runs/` |
 
@@ -166,8 +234,9 @@ Tools
 
 The project needs the installed sign-off command `signoff` (its verdict is the
 sign-off), the synthesis, place-and-route, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout and
-Verilator, and the ASAP7 kit with its OpenROAD platform (`FLOW_HOME`).
+named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout,
+Verilator and Yosys's ABC (`yosys-abc`, for the ECO cones step), and the ASAP7
+kit with its OpenROAD platform (`FLOW_HOME`).
 
 Documents
 ---------
