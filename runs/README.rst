@@ -330,6 +330,24 @@ typical-only timing view and are estimates.
        checks, correlation check fails (58.4%); ECO: same layout and figures
        as eco1-b, SIGNOFF PASS, 30 checks (record compared); every project
        check of the ECO passes
+   * - ``release-1.2``
+     - 4a38247, the signoff-14 block layout
+     - sign-off of ``dei_top`` with ``--release``
+     - +89.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; mutants 90% and 90% by the main testbench
+   * - ``release-1.2-eco1``
+     - 4a38247, the signoff-14 ECO layout
+     - sign-off of ``dei_top_eco1`` with ``--release``
+     - +89.4
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; mutants 90% and 90% by the main testbench
 
 Records:
 

@@ -29,8 +29,8 @@ Verdicts
 
   signoff-14        SIGNOFF PASS dei_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   signoff-14        SIGNOFF PASS dei_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-  release-1.2       (not yet recorded)
-  release-1.2-eco1  (not yet recorded)
+  release-1.2       SIGNOFF PASS dei_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  release-1.2-eco1  SIGNOFF PASS dei_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
   dei_top:      bench_line_cycles=994 bench_latency_cycles=18 bench_cycles=21143 synth_cells=37304
                 cell_area_um2=7562.8 wire_length_um=3.1529e+05 power_mw=74.401 setup_slack_ns=0.0894
@@ -43,7 +43,12 @@ Both configurations' figures equal their rows in ``signoff.csv``, which the
 record check compares: the block's are release 1.1's (``signoff-13``), and the
 ECO's are those of ``eco1-b``. The ECO's goals pass: 0 cells moved, 91 removed
 (at most 91), 131 added (at most 262), 585 nets rerouted (at most 585).
-The verdict lines of the release runs will stand in ``signoff_excerpt_1.2.txt``.
+At the release bars the mutants check counts the main testbench alone and
+gives 27 of 30 and 18 of 20 (90% each, against 85% and 70%) in both release
+runs; outside a release the gate testbench catches the rest (30 of 30 and 20
+of 20 in ``signoff-14``). Coverage by the main testbench alone is 100% of lines
+and 99.2% of branches in both. ``signoff_excerpt_1.2.txt`` holds the verdict
+lines of the release runs.
 
 Project checks
 --------------

@@ -64,8 +64,9 @@ the nets rerouted, and the timing before and after; the procedure is in
 release commit, `make signoff` (`signoff-14`) built release 1.1's layout byte
 for byte, ECO 1 on it (byte for byte that of `eco1-b`), and gave SIGNOFF PASS
 on both configurations, with every project check passing but the block's
-listed correlation miss. The sign-off command with the release bars on both layouts (runs `release-1.2` and `release-1.2-eco1`) is not yet recorded here.
-[runs/release-1.2.rst](runs/release-1.2.rst) records the runs.
+listed correlation miss. The sign-off command with the release bars then gave
+SIGNOFF PASS on both layouts (runs `release-1.2` and `release-1.2-eco1`), as
+[runs/release-1.2.rst](runs/release-1.2.rst) records.
 
 Figures from run `eco1-b` (layout of commit a5ac224, working checkout) unless a row names
 another run.
