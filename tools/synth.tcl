@@ -19,7 +19,8 @@ set_keep_registers
 
 # DESIGN
 read_rtl -top dei_top {*}$::env(RTL_FILES)
-read_sdc -read_dir $::env(SIGNOFF_HELPERS) $::env(SDC_FILE)
+# A grade's constraints read the block's, so the block's folder is open to them too.
+read_sdc -read_dir $::env(SIGNOFF_HELPERS) -read_dir [file normalize constraints] $::env(SDC_FILE)
 
 synthesize -stages $out/stages
 

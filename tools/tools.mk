@@ -4,6 +4,10 @@ RUN_SYNTH = gatesyn tools/synth.tcl
 RUN_PNR = laypnr -exit -no_splash -threads $(THREADS)
 RUN_EQUIV = eqcheck --config
 
+# Synthesis messages that stop the flow: a constraint that could not be read or run is otherwise
+# only a warning.
+SYNTH_STOP_MESSAGES = SDC-002
+
 # Wire estimates: sourced after the set-up's RC values by every layout stage and timing check.
 # ESTIMATE_MODEL is fitted (per-layer values) or crowding (laypnr's rules forecast with each
 # layer's crowding factors).
