@@ -1,5 +1,10 @@
+# VCLK PERIOD
+# The functional vclk period in ps: the block's 909, unless a grade's constraints set it before
+# they read this file. The port budgets and the crossings' bounds follow it.
+if {![info exists vclk_period]} { set vclk_period 909 }
+
 # CLOCKS
-create_clock -name vclk -period 909 [get_ports vclk]
+create_clock -name vclk -period $vclk_period [get_ports vclk]
 create_clock -name fclk -period 1000 [get_ports fclk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [get_clocks {vclk fclk}]

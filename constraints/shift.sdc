@@ -1,3 +1,8 @@
+# VCLK PERIOD
+# The functional vclk period in ps: the block's 909, unless a grade's constraints set it before
+# they read this file. The port budgets and the crossings' bounds follow it.
+if {![info exists vclk_period]} { set vclk_period 909 }
+
 # CLOCKS
 # Scan shift runs every domain at 200 MHz.
 create_clock -name vclk -period 5000 [get_ports vclk]
