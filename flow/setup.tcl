@@ -289,8 +289,12 @@ close $fit_file
 # over 20 um lie within 21% of OpenRCX (make correlation on the signoff-8 layout). Placement and the
 # tree stage estimate from Steiner lengths with mean layers and cannot do better, so they take 25%,
 # and detailed routing is extracted with the sign-off rules, leaving the max-RC corner and coupling
-# (5%). With the 909 ps period this gives 68, 68, 57 and 14 ps.
-set period 909.0
+# (5%). The period is the configuration's vclk period: 909 ps gives 68, 68, 57 and 14 ps, and 769 ps
+# 58, 58, 48 and 12 ps.
+if {![info exists ::env(VCLK_PERIOD_PS)] || ![string is double -strict $::env(VCLK_PERIOD_PS)]} {
+  error "no vclk period for the stage margins (VCLK_PERIOD_PS)"
+}
+set period [expr {double($::env(VCLK_PERIOD_PS))}]
 set wire_share 0.30
 set margin_file [open $out/margins.tcl w]
 foreach {stage error} {place 0.25 cts 0.25 grt 0.21 drt 0.05} {
