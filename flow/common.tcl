@@ -20,6 +20,12 @@ proc save_stage {stage} {
   write_def $::flow_dir/$stage.def
 }
 
+# Setup repair to a margin, by flavour swaps alone first where the settings ask for it
+proc repair_setup {margin} {
+  if {$::vt_first} { repair_timing -setup -sequence vt_swap -setup_margin $margin }
+  repair_timing -setup -setup_margin $margin
+}
+
 proc macros_of_store {store} {
   foreach {name pattern count} $::macro_stores { if {$name eq $store} break }
   set found {}

@@ -10,13 +10,15 @@ define_scenes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_stage_report cts $setup_margin(cts) "clock arrivals\n[clock_spread_report]"
+report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
+  > $flow_dir/cts_paths.txt
 
 # DESIGN RULES
 repair_design
 repair_clock_nets
 
 # SETUP AND HOLD
-repair_timing -setup -setup_margin $setup_margin(cts)
+repair_setup $setup_margin(cts)
 
 repair_hold $hold_margin
 
@@ -56,3 +58,5 @@ if {$widest > $scan_enable_fanout} { error "scan_en has a net of $widest loads, 
 
 save_stage cts_repair
 write_stage_report cts_repair $setup_margin(cts) "$scan_enable_line\n\nclock arrivals\n[clock_spread_report]"
+report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
+  > $flow_dir/cts_repair_paths.txt

@@ -7,6 +7,84 @@ define_scenes
 set_propagated_clock [all_clocks]
 foreach scene {slow fast} { read_spef -corner $scene $flow_dir/detail_route.spef }
 
+# FLAVOUR RECOVERY
+# Cells whose paths keep slack go back to slower flavours of the same footprint, so no wire moves.
+# vclk keeps the slack it had on global routes less vt_recovery_window, so that the two stay
+# within the correlation's bound, and never less than the routed stage's margin.
+if {$vt_recovery} {
+  # Leakage of the standard cells at SS, without the macros'
+  proc leakage_mw {} {
+    with_output_to_variable power { report_power -scene slow }
+    set leakage 0.0
+    set groups 0
+    foreach {-> value} [regexp -all -inline -line {^(?:Sequential|Combinational|Clock)\s+\S+\s+\S+\s+(\S+)} $power] {
+      set leakage [expr {$leakage + $value}]
+      incr groups
+    }
+    if {$groups != 3} { error "no leakage by cell group in the power report" }
+    return [expr {1000.0 * $leakage}]
+  }
+  set file [open $flow_dir/global_route_report.txt]
+  if {![regexp -line {^vclk\s+(-?[0-9.]+)} [read $file] -> routed_slack]} { error "no vclk slack in the global route report" }
+  close $file
+  set recovery_margin [expr {max($setup_margin(drt), $routed_slack - $vt_recovery_window)}]
+  set recovery_before [format "recovery before: %s; leakage at SS %.3f mW; vclk %.1f ps" \
+    [flavour_shares] [leakage_mw] [lindex [dict get [clock_slacks max slow] vclk] 0]]
+  puts $recovery_before
+
+  # Logic cells go one flavour slower (SLVT to LVT, LVT to RVT), those of most slack first, in
+  # batches that are taken back whole when the worst setup slack falls under the margin; a batch
+  # taken back is tried again in quarters. Flops and the clock tree keep their flavours, since
+  # they set the tree's balance and the hold of every register.
+  array set slower {SL L L R}
+  set tree_cells [concat $clock_buffers $clock_inverters $clock_gates]
+  for {set round 1} {$round <= $vt_recovery_rounds} {incr round} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || [$inst isFixed] || $master in $tree_cells} continue
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+      set cell [get_cells -quiet [$inst getName]]
+      if {$cell eq "" || [get_property $cell is_sequential]} continue
+      set slack 1e30
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set value [get_property $pin slack_max]
+        if {$value ne "" && $value < $slack} { set slack $value }
+      }
+      if {$slack > $recovery_margin + $vt_recovery_guard && $slack < 1e29} {
+        lappend candidates [list $slack [$inst getName] $stem$slower($flavour) $master]
+      }
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    set swapped 0
+    set batch $vt_recovery_batch
+    set next 0
+    while {$next < [llength $candidates]} {
+      set group [lrange $candidates $next [expr {$next + $batch - 1}]]
+      foreach entry $group { replace_cell [lindex $entry 1] [lindex $entry 2] }
+      if {[worst_slack -max -scene slow] >= $recovery_margin} {
+        incr swapped [llength $group]
+        incr next $batch
+        set batch [expr {min($vt_recovery_batch, 2 * $batch)}]
+        continue
+      }
+      foreach entry $group { replace_cell [lindex $entry 1] [lindex $entry 3] }
+      if {$batch > $vt_recovery_least_batch} {
+        set batch [expr {max($vt_recovery_least_batch, $batch / 4)}]
+      } else {
+        incr next $batch
+      }
+    }
+    puts "recovery round $round: $swapped of [llength $candidates] cells one flavour slower"
+  }
+  set recovery_after [format "recovery after: %s; leakage at SS %.3f mW; vclk %.1f ps, kept above %.1f ps" \
+    [flavour_shares] [leakage_mw] [lindex [dict get [clock_slacks max slow] vclk] 0] $recovery_margin]
+  puts $recovery_after
+  set file [open $flow_dir/recovery_report.txt w]
+  puts $file "$recovery_before\n$recovery_after"
+  close $file
+}
+
 # VIOLATIONS ON THE ROUTED DESIGN
 set violations {}
 dict for {clock figures} [clock_slacks max slow] {

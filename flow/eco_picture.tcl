@@ -34,4 +34,5 @@ foreach name $eco_new_cells {
 lassign $box x1 y1 x2 y2
 set area [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] { expr {double($value) / $dbu} }]
 puts "new cells within [format {%.1f %.1f %.1f %.1f} {*}$area] um"
-save_image -area $area -resolution 0.05 $::env(PICTURE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.05}]
+save_image -area $area -resolution $resolution $::env(PICTURE)

@@ -41,42 +41,10 @@ set line_store_paths [find_timing_paths -scenes slow -path_delay max -from $stor
 if {![llength $line_store_paths]} { error "no line-store read path from the stores to the window" }
 set line_store_slack [get_property [lindex $line_store_paths 0] slack]
 
-# HOLD CELLS BY ENDPOINT
-# Each hold buffer is followed through the buffers after it to the pins that it delays: a macro
-# input, a port, or a register.
-proc hold_class {inst} {
-  set seen {}
-  set queue [list $inst]
-  set class register
-  while {[llength $queue]} {
-    set queue [lassign $queue cell]
-    if {[dict exists $seen [$cell getName]]} continue
-    dict set seen [$cell getName] 1
-    foreach term [$cell getITerms] {
-      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-      set net [$term getNet]
-      if {[llength [$net getBTerms]]} { return port }
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set master [$load getInst]
-        if {[[$master getMaster] isBlock]} { set class macro }
-        if {[string match hold* [$master getName]]} { lappend queue $master }
-      }
-    }
-    foreach term [$cell getITerms] {
-      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-      if {[llength [[$term getNet] getBTerms]]} { return port }
-    }
-  }
-  return $class
-}
-set hold_counts [dict create macro 0 register 0 port 0]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match hold* [$inst getName]]} continue
-  dict incr hold_counts [hold_class $inst]
-}
-set hold_census [format "hold cells: %d into macro inputs, %d between registers, %d on port paths" \
-  [dict get $hold_counts macro] [dict get $hold_counts register] [dict get $hold_counts port]]
+# HOLD CELLS
+# Their split by class is the hold census's.
+set hold_cells [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]
+set hold_census "hold cells: $hold_cells"
 
 write_stage_report final $setup_margin(drt) [format "router markers: %d\n\nline-store read at the slow corner: slack %.1f ps\n%s\n\nclock arrivals\n%s" \
   $markers $line_store_slack $hold_census [clock_spread_report]]

@@ -21,7 +21,7 @@ write_stage_report global_route_before $setup_margin(grt)
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin(grt)
+repair_setup $setup_margin(grt)
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion.rpt

@@ -6,7 +6,7 @@ set flow_dir $::env(FLOW_DIR)
 foreach lib $lib_typical { read_liberty $lib }
 read_db $flow_dir/final.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/ir_drop.spef

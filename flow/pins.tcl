@@ -27,10 +27,42 @@ foreach inst [$block getInsts] {
 }
 if {!$south_east || !$north_east} { error "the macro rows are not at the core edges" }
 
-set_io_pin_constraint -region left:* -pin_names [port_names {dma_* reg_* scan_* vclk vclk_rst_n cfg_clk cfg_rst_n}]
-set_io_pin_constraint -region right:* -pin_names [port_names {scl_*}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $row_west $south_east] -pin_names [port_names {pt_in_* fclk}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $row_west $north_east] -pin_names [port_names {pt_out_*}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {![info exists ::env(PINS_FROM)] || $::env(PINS_FROM) eq ""} {
+  set_io_pin_constraint -region left:* -pin_names [port_names {dma_* reg_* scan_* vclk vclk_rst_n cfg_clk cfg_rst_n}]
+  set_io_pin_constraint -region right:* -pin_names [port_names {scl_*}]
+  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $row_west $south_east] -pin_names [port_names {pt_in_* fclk}]
+  set_io_pin_constraint -region [format "top:%.3f-%.3f" $row_west $north_east] -pin_names [port_names {pt_out_*}]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  # PINS OF A RELEASED SLOT
+  # A grade takes the pins of the release whose slot it fills: every signal pin's shape and place
+  # is copied from that release's final DEF, so that the ports, shapes and order stay its own.
+  set file [open $::env(PINS_FROM)]
+  set text [read $file]
+  close $file
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_dbu]} { error "no units in $::env(PINS_FROM)" }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} { error "no PINS section in $::env(PINS_FROM)" }
+  set scale [expr {$dbu / double($def_dbu)}]
+  set copied 0
+  foreach entry [regexp -all -inline {\n *- [^;]*;} $pins] {
+    if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+    if {![regexp {^\s*- (\S+) \+ NET \S+ .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+          $entry -> name layer x1 y1 x2 y2 x y]} {
+      error "pin entry not understood in $::env(PINS_FROM): [string trim $entry]"
+    }
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} { error "pin $name of $::env(PINS_FROM) is no port of the design" }
+    foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+      [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+    $pin setPlacementStatus PLACED
+    incr copied
+  }
+  set ports [llength [lsearch -all -not -regexp [lmap term [$block getBTerms] { [$term getNet] getSigType }] {POWER|GROUND}]]
+  if {$copied != $ports} { error "$copied pins copied from $::env(PINS_FROM) for $ports signal ports" }
+  puts "pins: $copied copied from $::env(PINS_FROM)"
+}
 
 save_stage pins

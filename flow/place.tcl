@@ -1,10 +1,12 @@
 source flow/common.tcl
+source flow/report.tcl
 load_stage scan_stitch
 
 # PORT BUFFERS AND REPAIR
 buffer_ports
 estimate_parasitics -placement
 repair_design
+if {$place_setup_repair} { repair_setup $setup_margin(place) }
 global_connect
 detailed_placement
 check_placement
@@ -35,6 +37,7 @@ puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" [expr {[$core dx]
 puts $report [format "instances %d cells and %d macros, cell area %.1f um2, macro area %.1f um2" \
   $cells [expr {[llength [$block getInsts]] - $cells}] $cell_area $macro_area]
 puts $report [format "utilization %.1f%% of the core" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $report "threshold voltages: [flavour_shares]"
 
 # Worst and total negative setup slack by capture clock, against this stage's margin
 puts $report "\nsetup at the slow corner, placement estimates, margin $setup_margin(place) ps"
@@ -66,6 +69,9 @@ foreach store {current previous} {
     -fields {slew cap fanout} -digits 1 >> $report_file
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+# The worst 20 endpoints of each path group
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $flow_dir/place_paths.txt
 set file [open $flow_dir/place_report.txt]
 puts [read $file]
 close $file

@@ -22,21 +22,23 @@ proc design_area {} {
   return [list $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 }
 
-# Worst and total negative slack of the paths captured by each clock, in one scene
-proc clock_slacks {side scene} {
+# Worst and total negative slack of the paths captured by each clock, in one scene, the count of
+# failing endpoints and the count of those under a margin
+proc clock_slacks {side scene {margin 0}} {
   set result {}
-  foreach clock {vclk fclk cfg_clk} { dict set result $clock [list 1e30 0.0 0] }
+  foreach clock {vclk fclk cfg_clk} { dict set result $clock [list 1e30 0.0 0 0] }
   foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
                   -endpoint_path_count 1 -sort_by_slack] {
     set clock [get_property $path endpoint_clock]
     if {$clock eq ""} continue
     set clock [get_name $clock]
     if {![dict exists $result $clock]} continue
-    lassign [dict get $result $clock] worst total count
+    lassign [dict get $result $clock] worst total count short
     set slack [get_property $path slack]
     set worst [expr {min($worst, $slack)}]
     if {$slack < 0} { set total [expr {$total + $slack}]; incr count }
-    dict set result $clock [list $worst $total $count]
+    if {$slack < $margin} { incr short }
+    dict set result $clock [list $worst $total $count $short]
   }
   return $result
 }
@@ -64,10 +66,10 @@ proc write_stage_report {stage margin {extra {}}} {
     $cells $cell_area $utilization]
   puts $file "threshold voltages: [flavour_shares]"
   puts $file "\nsetup at the slow corner, margin $margin ps"
-  puts $file [format "%-8s %10s %12s %10s" clock wns_ps tns_ps failing]
-  dict for {clock figures} [clock_slacks max slow] {
-    lassign $figures worst total count
-    puts $file [format "%-8s %10.1f %12.1f %10d" $clock $worst $total $count]
+  puts $file [format "%-8s %10s %12s %10s %14s" clock wns_ps tns_ps failing below_margin]
+  dict for {clock figures} [clock_slacks max slow $margin] {
+    lassign $figures worst total count short
+    puts $file [format "%-8s %10.1f %12.1f %10d %14d" $clock $worst $total $count $short]
   }
   puts $file "\nhold at the fast and the slow corner"
   puts $file [format "%-8s %10s %12s %10s %10s" clock fast_ps tns_ps failing slow_ps]

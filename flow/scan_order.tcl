@@ -98,7 +98,17 @@ foreach {clock range} $scan_chains {
       set runs [concat [lrange $runs 0 end-2] [list [lindex $runs end] [lindex $runs end-1]]]
     }
     set members [concat {*}[lmap run $runs { lindex $run 1 }]]
-    if {[first_stage [lindex $members end] $clock]} { error "chain $chain ends on a synchronizer stage" }
+
+    # Where the last runs hold nothing but synchronizer stages, the last other flop moves to the end.
+    if {[first_stage [lindex $members end] $clock]} {
+      for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+        if {![first_stage [lindex $members $position] $clock]} break
+      }
+      if {$position < 0} { error "chain $chain holds only synchronizer stages" }
+      set tail [lindex $members $position]
+      set members [concat [lreplace $members $position $position] [list $tail]]
+      puts "chain $chain: [$tail getName] moved to the end, behind synchronizer stages"
+    }
     dict set chains $chain [list $clock $members]
   }
 }

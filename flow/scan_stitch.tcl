@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
-load_stage global_place
+load_stage [expr {[llength $spare_cells_of_cluster] ? "spares" : "global_place"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

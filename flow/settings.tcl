@@ -15,6 +15,10 @@ set macro_stores {
   history  {*hist*}       1
 }
 
+# The floorplan check holds the block's netlist to 53% of the core. A grade in the block's fixed
+# slot states a ceiling instead.
+set utilization_ceiling {}
+
 # HALOS AND BLOCKAGES
 set macro_halo 1.08                ;# rows are cut this far from a macro, four rows
 set channel_mouth 4.32              ;# depth of the soft blockage at each channel mouth
@@ -70,6 +74,19 @@ set hold_margin 0                  ;# ps, after the tree and at global route
 set port_hold_margin 8             ;# ps more at the registers that inputs reach
 set scan_enable_fanout 64          ;# most loads of one net of the scan_en tree
 
+# THRESHOLD VOLTAGE
+# The block repairs setup from the tree on, with every move at once, and keeps its flavours
+# after routing. A grade may repair at placement too, swap flavours before it sizes, and swap
+# back where slack allows.
+set place_setup_repair 0
+set vt_first 0
+set vt_recovery 0
+set vt_recovery_window 20          ;# ps of vclk slack below its global-route figure
+set vt_recovery_guard 5            ;# ps over the margin that a cell's own slack must keep
+set vt_recovery_rounds 2           ;# steps of one flavour each
+set vt_recovery_batch 2000         ;# cells swapped before the timing is checked
+set vt_recovery_least_batch 30
+
 # GLOBAL ROUTE
 # Share of each layer's tracks that global routing leaves to the detailed router
 set route_adjustments {M2-M7 0.25}
@@ -85,8 +102,18 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # of release 1.1), so the ECO keeps 3 ps.
 set eco_hold_margin 3              ;# ps, on extracted parasitics
 
+# SPARE CELLS
+# None in the block
+set spare_cells_of_cluster {}
+
 # SCAN
 set scan_chains {vclk {0 13} fclk {14 14} cfg_clk {15 15}}   ;# chains of each clock, first and last
 set scan_band 5.0                  ;# height of the bands of the stitch's serpentine, um
 set scan_leaf_band 10.0            ;# height of the bands in which leaves are ordered after the tree, um
 set async_inputs {vclk_rst_n cfg_rst_n}
+
+# GRADE
+# A grade's own settings follow and replace those above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
