@@ -38,8 +38,27 @@ while {[gets $file line] >= 0} {
 close $file
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * $area / $core_area}]
-puts [format "utilization at the floorplan %.2f%%, target %.1f%% +- %.1f" $utilization $target $tolerance]
-if {!([near $utilization $target $tolerance])} { fail [format "utilization %.2f%% is off %.1f%%" $utilization $target] }
+if {$utilization_ceiling eq ""} {
+  puts [format "utilization at the floorplan %.2f%%, target %.1f%% +- %.1f" $utilization $target $tolerance]
+  if {!([near $utilization $target $tolerance])} { fail [format "utilization %.2f%% is off %.1f%%" $utilization $target] }
+} else {
+  # A grade in the block's slot: the core is the slot's, and the cells stay under the ceiling at
+  # the floorplan and once placed, spares, tree and repairs included.
+  if {!([near [um [$core dx]] $core_width 0.001] && [near [um [$core dy]] $core_height 0.001])} {
+    fail [format "core %.3f x %.3f um is not the slot's %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $core_width $core_height]
+  }
+  set placed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set placed [expr {100 * $placed_area / $core_area}]
+  puts [format "utilization at the floorplan %.2f%%, placed %.2f%%, ceiling %.1f%% in the fixed slot" $utilization $placed $utilization_ceiling]
+  if {$utilization > $utilization_ceiling || $placed > $utilization_ceiling} {
+    fail [format "utilization %.2f%% at the floorplan or %.2f%% placed is over %.1f%%" $utilization $placed $utilization_ceiling]
+  }
+}
 set aspect [expr {[um [$core dx]] / [um [$core dy]]}]
 if {!([near $aspect 1.3 0.026])} { fail [format "core aspect %.3f is off 1.3 by more than 2%%" $aspect] }
 

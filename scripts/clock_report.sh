@@ -17,7 +17,7 @@ fail() {
 
 CHECK_DB=$database CHECK_PARASITICS=$parasitics timeout 900 $RUN_PNR scripts/clock_report.tcl > "$log" 2>&1
 status=$?
-grep -E "^(utilization|clock |vclk|fclk|cfg_clk|SLVT|FAIL)|Error" "$log"
+grep -E "^(utilization|clock |vclk|fclk|cfg_clk|skew limits|SLVT|FAIL)|Error" "$log"
 [ $status -eq 124 ] && fail "time-out after 900 s, see $log"
 result=$(tail -1 "$log")
 [[ $result == "clock-report: "*" failures" ]] || fail "no result (exit $status), see $log"

@@ -1,5 +1,12 @@
 source scripts/load_timing.tcl
 set slvt_limit 35.0
+set skew_limit 30.0
+if {[info exists ::env(VCLK_SKEW_TARGET)] && $::env(VCLK_SKEW_TARGET) ne ""} {
+  if {![string is double -strict $::env(VCLK_SKEW_TARGET)]} { error "bad vclk skew target '$::env(VCLK_SKEW_TARGET)'" }
+  set vclk_skew_limit $::env(VCLK_SKEW_TARGET)
+} else {
+  set vclk_skew_limit $skew_limit
+}
 
 set failures 0
 proc fail {text} {
@@ -47,8 +54,13 @@ foreach clock {vclk fclk cfg_clk} {
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "%-8s %7d %14.1f %15.1f %14.1f %9.1f" $clock [llength $pins] $earliest $mean $latest [expr {$latest - $earliest}]]
+  set skew [expr {$latest - $earliest}]
+  puts [format "%-8s %7d %14.1f %15.1f %14.1f %9.1f" $clock [llength $pins] $earliest $mean $latest $skew]
+  set limit [expr {$clock eq "vclk" ? $vclk_skew_limit : $skew_limit}]
+  if {$skew > $limit} { fail [format "%s skew %.1f ps is over %.1f ps" $clock $skew $limit] }
 }
+
+puts [format "skew limits: vclk %.1f ps, the others %.1f ps" $vclk_skew_limit $skew_limit]
 
 # THRESHOLD VOLTAGE MIX
 set share [expr {100.0 * $slvt / $cells}]

@@ -41,7 +41,7 @@ started=$(date +%s)
 for part in after before; do
   log=$work/$part.log
   HOLD_CENSUS_PART=$part HOLD_CENSUS_TABLES=$work/$part.txt FLOW_DIR=$folder SETUP_DIR=$setup \
-    SDC_FILE=constraints/flow.sdc ESTIMATES_HOOK=$hook ESTIMATE_MODEL=${ESTIMATE_MODEL:-fitted} \
+    SDC_FILE=${SDC_DIR:-constraints}/flow.sdc ESTIMATES_HOOK=$hook ESTIMATE_MODEL=${ESTIMATE_MODEL:-fitted} \
     SIGNOFF_HELPERS=$helpers HOLD_CENSUS_BEFORE=$before HOLD_CENSUS_MARGIN=${HOLD_CENSUS_MARGIN:-} timeout "$time_limit" $RUN_PNR scripts/hold_census.tcl > "$log" 2>&1
   status=$?
   [ $status -eq 124 ] && fail "time-out after $time_limit s in the $part part, see $log"

@@ -29,26 +29,26 @@ puts "hold-census: $stage.odb from $::flow_dir, $parasitics, constraints $::env(
 elapsed "layout loaded"
 
 set block [ord::get_db_block]
-set classes {scan-in "functional data" "macro input" "other logic" port}
+set classes {"macro input" "scan in" "input port" "register to register" other}
 set relations {"same leaf" "same gate" "diff branch"}
 set big 100000000
 
 # CLASS OF A PIN
 # A pin on a macro is a macro input; on a register (a sequential cell that is no clock gate), SI is
-# scan-in and any other input is functional data; an output port is a port; anything else, clock
-# gate enables included, is other logic. A path launched at an input port is a port path whatever
+# scan in and any other input is register to register; anything else, clock gate enables and
+# output ports included, is other. A path launched at an input port is an input port path whatever
 # its end pin: it has no launch register. Pins are the timer's objects; the database's names escape
 # brackets where the timer's do not, so names are the timer's throughout.
 proc pin_class {pin} {
-  if {[get_property $pin is_port]} { return port }
+  if {[get_property $pin is_port]} { return other }
   set term [sta::sta_to_db_pin $pin]
   set inst [$term getInst]
   set master [$inst getMaster]
   if {[$master isBlock]} { return "macro input" }
-  if {[string match ICG* [$master getName]]} { return "other logic" }
-  if {![is_sequential $inst]} { return "other logic" }
-  if {[[$term getMTerm] getName] eq "SI"} { return scan-in }
-  return "functional data"
+  if {[string match ICG* [$master getName]]} { return other }
+  if {![is_sequential $inst]} { return other }
+  if {[[$term getMTerm] getName] eq "SI"} { return "scan in" }
+  return "register to register"
 }
 
 proc is_sequential {inst} {
@@ -122,8 +122,8 @@ proc path_facts {path pin} {
   set start [get_property $path startpoint]
   set facts [list class [pin_class $pin] start [get_full_name $start] slack [get_property $path slack] \
     relation port launch "" capture ""]
-  if {[get_property $start is_port] || [dict get $facts class] eq "port"} {
-    dict set facts class port
+  if {[get_property $start is_port]} {
+    dict set facts class "input port"
     return $facts
   }
   set launch [clock_pin_of $start]
@@ -233,7 +233,7 @@ if {$part eq "after"} {
   # ONE END PIN A HOLD CELL
   # Where a chain ends on several pins, the cell counts by the end pin with the worst fast hold slack;
   # pins without a hold path come last, and ties go by the order of the classes above.
-  set rule "a chain that ends on several pins counts by its end pin of worst fast hold slack (pins without a hold path last; ties by class order scan-in, functional data, macro input, other logic, port)"
+  set rule "a chain that ends on several pins counts by its end pin of worst fast hold slack (pins without a hold path last; ties by class order macro input, scan in, input port, register to register, other)"
   set counts {}
   set multi 0
   set mixed 0
@@ -247,7 +247,7 @@ if {$part eq "after"} {
     set ends [dict get $hold_ends $name]
     if {![llength $ends]} {
       incr no_end
-      dict incr counts [list "other logic" "no path"]
+      dict incr counts [list other "no path"]
       continue
     }
     if {[llength $ends] > 1} {
@@ -264,7 +264,7 @@ if {$part eq "after"} {
     set class [dict get $fact class]
     dict incr counts [list $class [dict get $fact relation]]
     set pin_kind [pin_class [dict get $all_ends $chosen]]
-    if {$class eq "port" && $pin_kind ne "port"} { dict incr port_moved $pin_kind }
+    if {$class eq "input port"} { dict incr port_moved $pin_kind }
     # For comparison: the pin type alone, by the same end pin and by a fixed priority of the types
     dict incr by_pin_type $pin_kind
     dict incr by_priority [lindex $classes [tcl::mathfunc::min {*}[lmap end $ends { lsearch $classes [pin_class [dict get $all_ends $end]] }]]]
@@ -289,7 +289,7 @@ if {$part eq "after"} {
   out "relation of its launch and capture register clock pins: same leaf = same clock net (same leaf driver);"
   out "same gate = different leaves under the same nearest clock gate; diff branch = anything else"
   out "rule: $rule"
-  out [format "%-16s %7s %10s %10s %11s %8s %8s %7s" class cells "same leaf" "same gate" "diff branch" unknown "no path" diff%]
+  out [format "%-20s %7s %10s %10s %11s %8s %8s %7s" class cells "same leaf" "same gate" "diff branch" unknown "no path" diff%]
   set totals [dict create cells 0 "same leaf" 0 "same gate" 0 "diff branch" 0 unknown 0 "no path" 0 port 0]
   foreach class $classes {
     set row {}
@@ -301,27 +301,27 @@ if {$part eq "after"} {
       dict incr totals $column $n
     }
     dict incr totals cells $cells
-    if {$class eq "port"} {
-      out [format "%-16s %7d %10s %10s %11s %8s %8d %7s" $class $cells - - - - [dict get $row "no path"] -]
+    if {$class eq "input port"} {
+      out [format "%-20s %7d %10s %10s %11s %8s %8d %7s" $class $cells - - - - [dict get $row "no path"] -]
       continue
     }
     set timed [expr {[dict get $row "same leaf"] + [dict get $row "same gate"] + [dict get $row "diff branch"]}]
-    out [format "%-16s %7d %10d %10d %11d %8d %8d %7s" $class $cells [dict get $row "same leaf"] [dict get $row "same gate"] \
+    out [format "%-20s %7d %10d %10d %11d %8d %8d %7s" $class $cells [dict get $row "same leaf"] [dict get $row "same gate"] \
       [dict get $row "diff branch"] [dict get $row unknown] [dict get $row "no path"] \
       [expr {$timed ? [format %.1f [expr {100.0 * [dict get $row "diff branch"] / $timed}]] : "-"}]]
   }
   set timed [expr {[dict get $totals "same leaf"] + [dict get $totals "same gate"] + [dict get $totals "diff branch"]}]
-  out [format "%-16s %7d %10d %10d %11d %8d %8d %7s" total [dict get $totals cells] [dict get $totals "same leaf"] \
+  out [format "%-20s %7d %10d %10d %11d %8d %8d %7s" total [dict get $totals cells] [dict get $totals "same leaf"] \
     [dict get $totals "same gate"] [dict get $totals "diff branch"] [dict get $totals unknown] [dict get $totals "no path"] \
     [expr {$timed ? [format %.1f [expr {100.0 * [dict get $totals "diff branch"] / $timed}]] : "-"}]]
   out "hold cells: [llength $holds]; ending on several pins: $multi, of which on pins of more than one class: $mixed; with no end pin: $no_end"
-  out "port row: paths from an input port or to an output port, no launch register; of them by end pin: [expr {[dict size $port_moved] ? $port_moved : "none"}]"
+  out "input port row: paths from an input port, no launch register; of them by end pin: [expr {[dict size $port_moved] ? $port_moved : "none"}]"
   out "hold cells whose end pin's worst path does not pass them: $bypass"
   proc class_counts {counts} {
     join [lmap class $::classes { format "%s %d" $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}] }] ", "
   }
   out "by the pin type of the same end pin, ports only where the pin is one: [class_counts $by_pin_type]"
-  out "by pin type with a fixed priority (scan-in, functional data, macro input, other logic, port): [class_counts $by_priority]"
+  out "by pin type with a fixed priority (macro input, scan in, input port, register to register, other): [class_counts $by_priority]"
   out "end pins: [dict size $all_ends], of them logic pins timed through: [llength $through]"
 
   # BARE SHIFT PATHS
@@ -424,7 +424,7 @@ if {$part eq "after"} {
         dict set tns_of $key [expr {([dict exists $tns_of $key] ? [dict get $tns_of $key] : 0.0) + min(0.0, $slack)}]
       }
     }
-    set line_format "%-16s %9s %10s %10s %11s %8s %9s %10s %7s"
+    set line_format "%-20s %9s %10s %10s %11s %8s %9s %10s %7s"
     out ""
     out $title
     out [format $line_format class endpoints "same leaf" "same gate" "diff branch" unknown worst_ps tns_ps diff%]
@@ -435,7 +435,7 @@ if {$part eq "after"} {
       }
       set worst [expr {[dict exists $worst_of $class] ? [format %.1f [dict get $worst_of $class]] : "-"}]
       set tns [format %.1f [expr {[dict exists $tns_of $class] ? [dict get $tns_of $class] : 0.0}]]
-      if {$class eq "port"} {
+      if {$class eq "input port"} {
         out [format $line_format $class [dict get $n all] - - - - $worst $tns -]
         continue
       }
@@ -446,7 +446,7 @@ if {$part eq "after"} {
     }
   }
   set violators [endpoints_below fast 0]
-  endpoint_table "HOLD-VIOLATING ENDPOINTS BEFORE REPAIR\nlayout $::flow_dir/$stage.odb, $parasitics; endpoints with fast hold slack below 0, worst path each\nthe port row counts paths from an input port or to an output port; the total row counts all" $violators
+  endpoint_table "HOLD-VIOLATING ENDPOINTS BEFORE REPAIR\nlayout $::flow_dir/$stage.odb, $parasitics; endpoints with fast hold slack below 0, worst path each\nthe input port row counts paths from an input port; the total row counts all" $violators
   set slow_only 0
   dict for {name fact} [endpoints_below slow 0] {
     if {![dict exists $violators $name]} { incr slow_only }

@@ -18,6 +18,13 @@ else
   not_made slvt_swap
 fi
 
+# A vclk skew target below the layout's skew
+VCLK_SKEW_TARGET=5 expect skew_over_target "vclk skew" scripts/clock_report.sh "$database" "$parasitics"
+
+# A skew target from a hold census without its same-leaf shift links
+echo "hold census with no shift link line" > "$work/census_cut.txt"
+expect census_cut "no line of bare same-leaf shift paths" python3 scripts/skew_target.py "$work/census_cut.txt"
+
 # Missing inputs are failures, not passes.
 expect no_database "no database" scripts/clock_report.sh "$work/missing.odb" "$parasitics"
 expect no_parasitics "no parasitics" scripts/clock_report.sh "$database" "$work/missing.spef"

@@ -18,6 +18,17 @@ else
   failed=$((failed + 1))
 fi
 
+# A utilization ceiling under the placed design's, as a grade in a fixed slot states one
+ceiling=$work/ceiling_settings.tcl
+{ [ -n "${GRADE_SETTINGS:-}" ] && echo "source $GRADE_SETTINGS"; echo "set utilization_ceiling 55.0"; } > "$ceiling"
+if GRADE_SETTINGS=$ceiling run_check "$flow/scan_order.def" "$work/ceiling.log"; then
+  echo "FAIL: utilization_ceiling passes the check"; failed=$((failed + 1))
+elif grep -q "FAIL: utilization .* is over 55.0%" "$work/ceiling.log"; then
+  echo "ok: utilization_ceiling: $(grep -m1 "FAIL: utilization" "$work/ceiling.log")"; passed=$((passed + 1))
+else
+  echo "FAIL: utilization_ceiling fails for another reason"; grep FAIL "$work/ceiling.log" | head -3; failed=$((failed + 1))
+fi
+
 while read -r case expected; do
   bad=$work/$case.def
   if ! GOOD_ODB=$flow/scan_order.odb BAD_DEF=$bad $RUN_PNR tests/cases/$case.tcl > "$work/$case.make.log" 2>&1; then
