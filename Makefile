@@ -12,7 +12,17 @@ export FLAVOURS
 override FLOW_DIR := $(abspath $(FLOW_DIR))
 export FLOW_DIR
 export SETUP_DIR := $(FLOW_DIR)/setup
-export SDC_FILE := constraints/flow.sdc
+# Constraints: the block's in constraints/, a grade's in a folder of its own that sets its period
+# and reads the block's.
+SDC_DIR ?= constraints
+export SDC_DIR
+export SDC_FILE := $(SDC_DIR)/flow.sdc
+# Settings of a grade, read after the block's by every stage and script that reads those
+GRADE_SETTINGS ?=
+export GRADE_SETTINGS
+# The first clock's period in ps, from the design description, gives the stage margins.
+VCLK_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' $(DESIGN))
+export VCLK_PERIOD_PS
 
 # The port budgets use the sign-off helper, which lies beside the signoff command.
 SIGNOFF_HELPERS ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
@@ -23,8 +33,8 @@ RTL_FILES ?= $(filter-out models/%,$(shell python3 -c 'import json, sys; print("
 export RTL_FILES
 
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(SETUP_DIR)/libs.tcl $(SETUP_DIR)/cells.tcl \
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(CONSTRAINTS) $(SETUP_DIR)/libs.tcl $(SETUP_DIR)/cells.tcl \
               $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/crowding.tcl $(SETUP_DIR)/margins.tcl $(ESTIMATES_HOOK)
 
 .PHONY: all setup synth floorplan place route final gds views ir signoff place-check picture runs-picture unit-picture equiv test-checks clean FORCE
@@ -43,22 +53,33 @@ $(FLOW_DIR)/$(1).inputs: FORCE | $(2)
 endef
 
 # SET-UP
-$(eval $(call inputs,setup,flow/setup.tcl,$(FLAVOURS) $(FLOW_HOME)))
+# The gain of the faster flavours over RVT at the slow corner is measured from the kit's Liberty.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+VT_LIBRARIES = $(foreach flavour,RVT LVT SLVT,$(flavour)=$(subst $(space),$(comma),$(strip \
+                 $(foreach family,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*)))))
+$(eval $(call inputs,setup,flow/setup.tcl scripts/vt_gain.py,$(FLAVOURS) $(FLOW_HOME) $(VCLK_PERIOD_PS)))
 setup: $(SETUP_DIR)/cells.tcl
 $(SETUP_DIR)/cells.tcl: $(FLOW_DIR)/setup.inputs
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(SETUP_DIR)
 	$(OPENROAD) flow/setup.tcl > $(FLOW_DIR)/setup.log 2>&1 || { tail -20 $(FLOW_DIR)/setup.log; exit 1; }
+	python3 scripts/vt_gain.py --report $(SETUP_DIR)/vt_gain.txt $(VT_LIBRARIES) > $(FLOW_DIR)/vt_gain.log 2>&1 || { tail -5 $(FLOW_DIR)/vt_gain.log; exit 1; }
+	@tail -2 $(SETUP_DIR)/vt_gain.txt
 	@touch $@
 $(SETUP_DIR)/libs.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/crowding.tcl $(SETUP_DIR)/margins.tcl: $(SETUP_DIR)/cells.tcl
 
 # SYNTHESIS
-$(eval $(call inputs,synth,tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) $(SETUP_DIR)/libs.tcl $(SETUP_DIR)/cells.tcl,))
+# The functional constraints, or another configuration's for a netlist made at its period
+SYNTH_SDC ?= $(SDC_DIR)/func.sdc
+$(eval $(call inputs,synth,tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) $(SETUP_DIR)/libs.tcl $(SETUP_DIR)/cells.tcl,$(SYNTH_SDC)))
 synth: $(FLOW_DIR)/synth/synth.v
 $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/synth.inputs
 	@test -f "$(SIGNOFF_HELPERS)/sdc.tcl" || { echo "no sdc.tcl in '$(SIGNOFF_HELPERS)'"; exit 1; }
 	@mkdir -p $(@D)
-	SYNTH_DIR=$(@D) SDC_FILE=constraints/func.sdc $(RUN_SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	SYNTH_DIR=$(@D) SDC_FILE=$(SYNTH_SDC) $(RUN_SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@! grep -E '$(SYNTH_STOP_MESSAGES)' $(@D)/synth.log || { rm $@; exit 1; }
 	@grep -A4 '^cells ' $(@D)/synth.log
 
 # LAYOUT STAGES
@@ -72,11 +93,19 @@ endef
 
 $(eval $(call stage,floorplan,$(FLOW_DIR)/synth/synth.v))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan.odb))
-$(eval $(call stage,pins,$(FLOW_DIR)/scan_swap.odb))
+# A grade copies its pins from the final DEF of the release whose slot it takes (PINS_FROM).
+PINS_FROM ?=
+export PINS_FROM
+$(eval $(call stage,pins,$(FLOW_DIR)/scan_swap.odb $(PINS_FROM)))
 $(eval $(call stage,taps,$(FLOW_DIR)/pins.odb))
 $(eval $(call stage,grid,$(FLOW_DIR)/taps.odb))
 $(eval $(call stage,global_place,$(FLOW_DIR)/grid.odb))
+ifeq ($(SPARES),)
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb flow/scan.tcl))
+else
+$(eval $(call stage,spares,$(FLOW_DIR)/global_place.odb))
+$(eval $(call stage,scan_stitch,$(FLOW_DIR)/spares.odb flow/scan.tcl))
+endif
 $(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb))
 
 # Stages after placement time two corners and write the same report
@@ -137,11 +166,11 @@ $(VIEWS_DIR)/dei_top.lef $(VIEWS_DIR)/dei_top.v &: $(FLOW_DIR)/final.odb flow/vi
 	  > $(VIEWS_DIR)/views_abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_abstract.log; exit 1; }
 $(VIEWS_DIR)/dei_top_%.lib $(VIEWS_DIR)/dei_top_%.spef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
-	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=constraints/func.sdc $(RUN_PNR) flow/views.tcl \
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(SDC_DIR)/func.sdc $(RUN_PNR) flow/views.tcl \
 	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 # The port budgets count from the routed tree, so each mode is written with the slow parasitics.
 $(VIEWS_DIR)/dei_top_%.sdc: $(VIEWS_DIR)/dei_top_slow.spef flow/views.tcl $(FLOW_COMMON)
-	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=constraints/$*.sdc $(RUN_PNR) flow/views.tcl \
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(SDC_DIR)/$*.sdc $(RUN_PNR) flow/views.tcl \
 	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 # View checks: each fails when it cannot run, and test-views-check runs each on the views and on
@@ -179,11 +208,21 @@ $(FLOW_DIR)/ir_drop_report.txt: $(FLOW_DIR)/final.odb flow/ir_drop.tcl $(FLOW_CO
 PROJECT_CHECKS ?=
 SIGNOFF_OUT ?= build/signoff/dei_top
 ECO1_SIGNOFF_OUT ?= build/signoff/dei_top_eco1
-signoff: gds eco1
+G13_SIGNOFF_OUT ?= build/signoff/dei_top_g13
+signoff: gds eco1 g13
 	signoff run signoff/dei_top.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	signoff run signoff/dei_top_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) g13-signoff || status=1; \
+	exit $$status
+
+# The grade alone: its layout, the sign-off command on its configuration and its project checks.
+# The frozen slot is compared with release 1.1's final layout, which is built first.
+.PHONY: g13-signoff
+g13-signoff: gds g13
+	signoff run signoff/dei_top_g13.toml -j $(THREADS) --out $(G13_SIGNOFF_OUT); status=$$?; \
+	$(MAKE) g13-checks || status=1; \
 	exit $$status
 
 # CHECKS
@@ -192,7 +231,7 @@ signoff: gds eco1
 place-check: $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_order.odb
 	@for mode in flow func shift; do \
 	  log=$(FLOW_DIR)/place_check_$$mode.log; \
-	  SDC_FILE=constraints/$$mode.sdc CHECK_ENDPOINTS=$$([ $$mode = flow ] && echo 0 || echo 1) \
+	  SDC_FILE=$(SDC_DIR)/$$mode.sdc CHECK_ENDPOINTS=$$([ $$mode = flow ] && echo 0 || echo 1) \
 	    $(RUN_PNR) flow/place_check.tcl > $$log 2>&1 || { grep -A3 FAIL $$log | head -40; exit 1; }; \
 	  echo "$$mode: `tail -1 $$log`"; \
 	done
@@ -220,9 +259,10 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 	@test -s $@
 
 # The README's picture of the final layout, committed under runs/.
+RUNS_PICTURE ?= runs/final.png
 runs-picture: $(FLOW_DIR)/final.odb flow/route_picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=runs/final.png $(OPENROAD) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail $(FLOW_DIR)/route_picture.log; exit 1; }
-	@test -s runs/final.png
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$(RUNS_PICTURE) $(OPENROAD) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail $(FLOW_DIR)/route_picture.log; exit 1; }
+	@test -s $(RUNS_PICTURE)
 
 # The floorplan by unit, committed under runs/ for the README.
 unit-picture: $(FLOW_DIR)/final.odb flow/unit_picture.py flow/settings.tcl
@@ -248,7 +288,7 @@ EXTRACTED = $(CHECKS_DIR)/extraction/final.spef
 PROJECT_CHECKS += reset-sim scan-sim clock-report correlation stage-margins ir-report equiv-final hold-census
 CHECK_TARGETS = $(PROJECT_CHECKS) project-checks test-project-checks $(EXTRACTED)
 $(CHECK_TARGETS): export CHECKS_DIR := $(CHECKS_DIR)
-$(CHECK_TARGETS): export CHECK_SDC = constraints/func.sdc
+$(CHECK_TARGETS): export CHECK_SDC = $(SDC_DIR)/func.sdc
 $(CHECK_TARGETS): export RUN_SIM := $(RUN_SIM)
 $(CHECK_TARGETS): export RUN_PNR := $(RUN_PNR)
 $(CHECK_TARGETS): export RUN_SYNTH := $(RUN_SYNTH)
@@ -272,8 +312,13 @@ $(EXTRACTED): $(FLOW_DIR)/final.odb scripts/extract.tcl
 	  $(OPENROAD) scripts/extract.tcl > $(@D)/extract.log 2>&1 || { tail $(@D)/extract.log; exit 1; }
 	@mv $@.new $@
 
+# vclk skew is held to the specification's 30 ps, or with SKEW_FROM_CENSUS=1 to the target that the
+# hold census's same-leaf shift links give.
+SKEW_FROM_CENSUS ?=
 clock-report: $(FLOW_DIR)/final.odb $(EXTRACTED)
-	scripts/clock_report.sh $^
+	@target=; if [ -n "$(SKEW_FROM_CENSUS)" ]; then \
+	  target=$$(python3 scripts/skew_target.py $(CHECKS_DIR)/hold_census/hold_census.txt) || exit 1; fi; \
+	VCLK_SKEW_TARGET=$$target scripts/clock_report.sh $^
 
 # Hold cells of the final layout by end pin and by where launch and capture hang on the tree, and
 # the worst hold paths once the chains are ordered, before any repair
@@ -356,3 +401,64 @@ eco1-checks: eco1 eco1-nets
 	  $(ECO1_MAKE) $$check RESET_NETLIST=$(ECO1_DIR)/flow/final.v HOLD_CENSUS_BEFORE=eco1_insert \
 	    IR_CONFIG=signoff/dei_top_eco1.toml || status=1; \
 	done; exit $$status
+
+# THE 1.3 GHZ GRADE
+# A new layout of ECO 1's function at 769 ps, in the block's slot, with spare cells. It runs the
+# block's stages in a folder of its own on the patched sources, with its own constraints and
+# settings. G13_SYNTH_SDC picks the period that the netlist is synthesized for.
+G13_DIR := $(abspath build/g13)
+G13_SYNTH_SDC ?= constraints/g13/func.sdc
+G13_MAKE = $(MAKE) GRADE=g13 SPARES=1 FLOW_DIR=$(G13_DIR)/flow DESIGN=grades/g13/design.json RTL_FILES="$(ECO1_RTL)" \
+           SDC_DIR=constraints/g13 SYNTH_SDC=$(G13_SYNTH_SDC) GRADE_SETTINGS=grades/g13/settings.tcl \
+           CHECKS_DIR=$(G13_DIR)/checks PINS_FROM=$(abspath $(FLOW_DIR))/final.def
+.PHONY: g13 g13-place g13-route
+g13-place: eco1-src $(FLOW_DIR)/final.odb
+	$(G13_MAKE) place
+g13-route: eco1-src $(FLOW_DIR)/final.odb
+	$(G13_MAKE) route
+g13: eco1-src $(FLOW_DIR)/final.odb
+	$(G13_MAKE) gds
+	@cat $(G13_DIR)/flow/final_report.txt
+
+# The grade's placement against its constraints, and its floorplan with the fixed slot's rule
+.PHONY: g13-place-check
+g13-place-check: eco1-src $(FLOW_DIR)/final.odb
+	$(G13_MAKE) place-check
+	$(G13_MAKE) test-checks
+	$(G13_MAKE) test-spare-census SPARE_DEF=$(G13_DIR)/flow/place.def NO_SPARES_DEF=$(abspath $(FLOW_DIR))/scan_stitch.def
+
+# The grade's hand-off views and their checks
+.PHONY: g13-views
+g13-views: g13
+	$(G13_MAKE) views views-check VIEWS_CHECK_DIR=$(G13_DIR)/views-check
+
+# The grade's routed layout and its spare cells, committed under runs/
+.PHONY: g13-pictures
+g13-pictures: g13 flow/eco_picture.tcl
+	$(G13_MAKE) runs-picture RUNS_PICTURE=runs/g13_final.png
+	@mkdir -p $(G13_DIR)/checks
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[^ ]*\) .*/\1/p' $(G13_DIR)/flow/final.def | tr '\n' ' ' \
+	  | sed 's/^/set eco_new_cells {/; s/$$/}\n/' > $(G13_DIR)/checks/spare_cells.tcl
+	PICTURE_DEF=$(G13_DIR)/flow/final.def PICTURE=runs/g13_spares.png ECO_CELLS=$(G13_DIR)/checks/spare_cells.tcl PICTURE_RESOLUTION=0.2 \
+	  $(OPENROAD) -gui flow/eco_picture.tcl > $(G13_DIR)/checks/spares_picture.log 2>&1 || { tail $(G13_DIR)/checks/spares_picture.log; exit 1; }
+
+# The grade's spare cells against the reach that the settings give, on its final layout
+.PHONY: spare-census test-spare-census g13-checks
+LAYOUT_LEFS = $$(echo 'source $(SETUP_DIR)/libs.tcl; puts [concat $$cell_lefs $$macro_lef]' | tclsh)
+spare-census: $(FLOW_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_census.py $(FLOW_DIR)/final.def --limit 25 --report $(CHECKS_DIR)/spare_census.txt \
+	  $$(for lef in $(LAYOUT_LEFS); do echo --lef $$lef; done)
+SPARE_DEF ?= $(FLOW_DIR)/final.def
+test-spare-census:
+	tests/check_spare_census.sh $(SPARE_DEF) $(NO_SPARES_DEF) $(LAYOUT_LEFS)
+
+# The grade's project checks. The hold census goes first, since the clock report takes its skew
+# target from it.
+G13_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final correlation stage-margins spare-census
+g13-checks: g13
+	@status=0; for check in $(G13_CHECKS); do \
+	  $(G13_MAKE) $$check RESET_NETLIST=$(G13_DIR)/flow/final.v IR_CONFIG=signoff/dei_top_g13.toml SKEW_FROM_CENSUS=1 || status=1; \
+	done; \
+	$(G13_MAKE) test-spare-census NO_SPARES_DEF=$(abspath $(FLOW_DIR))/final.def || status=1; \
+	exit $$status

@@ -546,16 +546,6 @@ sources.VSS = [
   ["M9", 165.660, 101.320],
 ]
 
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # PORT ENVIRONMENT
 
 # Neighbouring blocks drive through a BUFx4 and present 4 fF, as the constraints state.
@@ -564,19 +554,8 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# In shift mode the functional ports keep their functional budgets.
-[[timing.port]]
-name = "dma_*"
-modes = ["shift"]
-input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.410]
-
-[[timing.port]]
-name = "scl_*"
-modes = ["shift"]
-input_ns = [0.0, 0.365]
-output_ns = [0.0, 0.365]
-
+# In shift mode the functional ports keep their functional budgets. The DMA and scaler budgets
+# follow the vclk period and stand in each configuration's modes.
 [[timing.port]]
 name = "pt_in_*"
 modes = ["shift"]

@@ -1,4 +1,4 @@
-include = ["signoff/dei_top_eco1.limits.toml", "signoff/dei_top_common.toml"]
+include = ["signoff/dei_top_eco1.limits.toml", "signoff/dei_top_common.toml", "signoff/dei_top_modes.toml"]
 design = "eco/eco1/design.json"
 patience = 3
 

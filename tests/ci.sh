@@ -33,5 +33,11 @@ step eco1_sources make eco1-src
 step eco1_function signoff run signoff/dei_top_eco1.toml --only design,bench,coverage,mutants --out build/signoff/ci-eco1
 step eco_cones_tests make test-eco-cones
 
+# The 1.3 GHz grade: its function at 769 ps through its configuration, its layout through the
+# tree with the placement, floorplan and spare census checks, and the flavour gain's tests
+step g13_function signoff run signoff/dei_top_g13.toml --only design,bench,coverage,mutants --out build/signoff/ci-g13
+step g13_place_check make g13-place-check
+step vt_gain_tests tests/check_vt_gain.sh
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
