@@ -5,7 +5,9 @@ The plan and the requirements were reviewed before design work by three
 independent reviews, each working concrete cases through the plan: ordinary
 operation, limits and mode changes, and budgets. The table keeps each finding,
 its fix in the specification, and the bench run or flow run that covers it.
-Bench runs are named by their plusargs (``test=NAME``). Rows DR-20 to DR-22
+Bench runs are named by their plusargs (``test=NAME``). Rows DR-23 to DR-29
+are the findings of the review of the 1.3 GHz grade's plan and limits, each
+closed by a run of the grade named in the row. Rows DR-20 to DR-22
 cover ECO 1 (``film_disable``, version 2). They were worked through with the
 change and have had no independent review. Their multiview test is part of
 ECO 1's testbench patch and runs after the film test, with both resets
@@ -209,3 +211,69 @@ design was left alone.
        alone leaves vclk's sets as they were). Software commits again after a
        cfg_clk reset.
      - ``test=film``, its multiview part (each domain reset alone with a bit set)
+   * - DR-23
+     - The grade's budget counted only the sign-off gap, while the flow
+       repairs every stage to its own margin. At placement the film blend's
+       cone arrived at 779 ps, -83 ps at 769 ps before the margins of 68 and
+       57 ps that a fixed 909 ps gave.
+     - serious
+     - The set-up derives the stage margins from the configured period (58,
+       58, 48 and 12 ps at 769 ps). Setup repair swaps flavours before it
+       sizes, from placement on, and the budget is kept stage by stage.
+     - The grade's per-stage table in runs/g13.rst (run g13-c); ``make
+       stage-margins`` on the grade (none of 26,379 endpoints fails)
+   * - DR-24
+     - The fixed slot had no area budget. The floorplan check held the
+       netlist to 53.0% +/- 0.5% of the core, and sizing, hold cells and
+       spares must all fit.
+     - serious
+     - Flavour swaps (same footprints) before size; the synthesis target
+       chosen by area and SLVT at global route; a stated ceiling of 65% of
+       the core, which the floorplan check holds in the fixed slot.
+     - ``make g13-place-check`` (53.1% at the floorplan, 60.1% placed, run
+       g13-c); utilization and overflow at each stage in runs/g13.rst
+   * - DR-25
+     - The FF hold margin shrinks as faster cells come in. Sign-off has read
+       up to 1.85 ps below the flow's hold report, and faster scan flops cut
+       the same-leaf shift hold behind the 30 ps skew target.
+     - serious
+     - Hold at FF is repaired to 3 ps on extracted parasitics, and the gap
+       to sign-off is measured on the first routed pass. The flops and the
+       tree stay LVT. The skew target is derived from the grade's own
+       same-leaf shift links (``scripts/skew_target.py``).
+     - The grade's hold census; the
+       clock report against the derived target (29.9 ps from a 10th
+       percentile of 22.0 ps; vclk skew 19.1 ps, run g13-c); sign-off's hold
+       at FF +2.3 ps, 1.0 ps under the flow's report (signoff-g13-b)
+   * - DR-26
+     - The constraints wrote the cfg_clk and reset bounds as 909 ps, and no
+       limit held the longest ``set_max_delay``.
+     - serious
+     - The bounds and the DMA and scaler budgets follow ``vclk_period``,
+       which each mode's constraints set with the clock; the grade's locked
+       limits hold ``max_delay_ns`` to 0.769.
+     - Sign-off's sdc check on the grade (signoff-g13-b)
+   * - DR-27
+     - The one-cycle read keeps about 196 ps at 769 ps, not 240, once the
+       window flop's setup is counted.
+     - minor
+     - None needed: the read stays one cycle.
+     - The line-store read in the grade's final report (+183.1 ps at SS,
+       run g13-c)
+   * - DR-28
+     - Shift mode shares the port constraints, and the block's shift-mode
+       port entries ask for 410 and 365 ps, which a grade's constraints at
+       347 and 309 ps fail.
+     - minor
+     - The shift-mode DMA and scaler entries stand in each configuration's
+       modes: the block's and ECO 1's in ``signoff/dei_top_modes.toml``, the
+       grade's in its own configuration.
+     - Sign-off's sdc check in shift on the grade (signoff-g13-b)
+   * - DR-29
+     - Flavour recovery after routing moves the final WNS away from the
+       global-route WNS that the correlation compares within 25 ps.
+     - minor
+     - The recovery keeps vclk at the global-route slack less 20 ps, and
+       never under the routed stage's 12 ps.
+     - ``make correlation`` on the grade (vclk WNS 61.4 ps at global route,
+       44.0 ps extracted, 17.5 ps apart, run g13-c)

@@ -117,7 +117,9 @@ a vclk path. At global routing 90% of the nets over 20 um lie within 21% of
 extraction, as measured by ``make correlation``. Placement and the tree stage
 use Steiner lengths and mean layers, which cannot do better, so they take 25%.
 Detailed routing is extracted with the sign-off rules and keeps 5% for the
-corner and coupling.
+corner and coupling. The period is the configuration's vclk period, read from
+its design description (``VCLK_PERIOD_PS``), so a faster grade gets smaller
+margins.
 
 .. list-table::
    :header-rows: 1
@@ -125,18 +127,30 @@ corner and coupling.
    * - Stage
      - Estimate error
      - Setup margin at 909 ps
+     - Setup margin at 769 ps
    * - Placement
      - 25%
      - 68 ps
+     - 58 ps
    * - Clock tree and its repair
      - 25%
      - 68 ps
+     - 58 ps
    * - Global routing
      - 21% (measured)
      - 57 ps
+     - 48 ps
    * - Detailed routing, extracted
      - 5%
      - 14 ps
+     - 12 ps
+
+Threshold voltage gain. ``scripts/vt_gain.py`` measures how much faster LVT
+and SLVT are than RVT at SS, from the NLDM tables of eleven common logic cells
+and the scan flop at 20 ps input slew and 2 fF load, and writes
+``vt_gain.txt`` beside the set-up. On the installed kit LVT is 22.7% and SLVT
+36.7% faster than RVT in the mean of the logic cells, and the scan flop's
+clock to output is 25.9% and 40.9% faster.
 
 Hold margins. Every hold repair aims at the constraints' own 8 ps hold
 uncertainty, which sign-off applies too, and adds a stage margin on top:
@@ -375,13 +389,102 @@ GDS took about 14 minutes at 8 threads, 6 of them in the cones step.
 
 A metal-only ECO would keep every cell and fill in place (the ``base_layers``
 item of ``[frozen]``), so it needs spare cells placed in the release's own
-layout. This block has none. It would need spare gates of the few types that
-the patch can be mapped onto (NAND, NOR, inverter, AOI22 and OAI22, a mux),
-spare scan flops and hold buffers, placed by unit after global placement with
-tied inputs, and about 150 of them near the register file and the cadence
-unit to take a change of ECO 1's size. The cones step would then map its
-patch onto the free spares instead of copying gates, and the insert step would
-only connect them.
+layout. Releases 1.1 and 1.2 have none. The 1.3 GHz grade carries them, and
+the section on grades says how an ECO uses them.
+
+Grades
+------
+
+A grade is a new layout of a released function at another clock, in the same
+slot of the floorplan. The function, the testbench and the slot stay as
+released, so a grade comes from the layout alone. The 1.3 GHz grade
+(``dei_top_g13``, ``make g13``) is the first: ECO 1's patched sources placed
+and routed anew at 769 ps in release 1.1's outline, with release 1.1's ports,
+pin shapes and pin order and its M8 and M9 straps.
+
+A grade runs the block's stages in a folder of its own (``build/g13``) and
+brings only these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``grades/g13/design.json``
+     - the patched sources and benches, with vclk at 0.769 ns
+   * - ``constraints/g13/*.sdc``
+     - one file a mode that sets ``vclk_period`` and reads the block's file;
+       the DMA and scaler budgets and the crossings' bounds follow the period
+   * - ``grades/g13/settings.tcl``
+     - settings that replace the block's: the repair order, the flavour
+       recovery, the spare cells and the utilization ceiling
+   * - ``signoff/dei_top_g13.toml``
+     - the sign-off configuration, with the grade's shift-mode port entries
+       and ``[frozen]`` against release 1.1's final layout
+
+Closing by threshold voltage. The three flavours share footprints, so a swap
+costs no area. With ``vt_first`` set, every setup repair first runs with flavour
+swaps alone and only then with sizing and buffering, and with
+``place_setup_repair`` set it also runs at placement against the placement
+margin. Flops and clock buffers stay in the first flavour (LVT), which keeps
+the tree's balance and the same-leaf shift hold of the block.
+
+Netlist. Synthesis keeps the block's settings. The netlists made for 769 ps
+and for 909 ps were both placed and routed globally (run g13-a), and the one
+made for 769 ps was taken, with less cell area and less SLVT at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized for
+     - Cells
+     - Placement vclk WNS
+     - Placement area, SLVT
+     - Global route vclk WNS
+     - Global route area, SLVT
+   * - 769 ps
+     - 37,186
+     - +63.2 ps
+     - 7,512.0 um2, 3.8%
+     - +63.1 ps
+     - 7,744.9 um2, 4.9%
+   * - 909 ps
+     - 37,241
+     - +66.8 ps
+     - 7,500.6 um2, 5.9%
+     - +64.0 ps
+     - 7,748.0 um2, 5.6%
+
+Flavour recovery. After routing, the ECO stage moves logic cells one flavour
+slower (SLVT to LVT, LVT to RVT), those of most slack first, in batches of up
+to 2,000 that are taken back whole when the worst setup slack falls under the
+recovery margin, and tried again in quarters down to 30 cells. The margin is
+the global-route vclk slack less 20 ps, and never under the routed stage's
+12 ps, so that the extracted WNS stays within the correlation's 25 ps of the
+global-route figure. Swaps keep the footprint, so no wire moves. The stage
+writes the flavour mix and the standard cells' leakage at SS before and after
+to ``recovery_report.txt``.
+
+Spare cells. A ``spares`` stage after global placement lays out clusters of
+spare cells (``spare_cells_of_cluster``): eight NAND2, eight NOR2, eight
+inverters, four AOI22, four OAI22, four buffers, four scan flops and a TIEHI
+and TIELO cell. Cluster sites start on a grid of ``spare_pitch`` (35 um); a
+site on a macro moves to the nearest free point, and a cluster is added at the
+farthest free point until no free point lies more than ``spare_reach`` (24 um)
+from a cluster. Gate inputs and flop data are tied to the cluster's TIELO, and
+gates and ties are ``dont_touch``. The flops are left free for the tree
+builder. Their clock pins hang on the ungated vclk net and their enables on
+``scan_en``, so the stitch and the scan order take them into the vclk chains
+like any other flop. ``make spare-census`` lists the clusters and the farthest
+core point from any of them.
+
+A metal-only ECO on a grade maps its patch onto free spares near the changed
+registers instead of copying gates. It disconnects a spare's inputs from the
+tie, connects them and its output, and reroutes only those nets, so that every
+cell and fill stays in place (the ``base_layers`` item of ``[frozen]``). A
+spare flop that takes a new function keeps its place in the scan chain and its
+free-running vclk leaf; a register that needs a gated clock gets the enable
+through a spare gate in front of its D pin.
 
 What a partition brings
 -----------------------
@@ -432,6 +535,12 @@ The specification asks for two measured results of the flow.
      - none
      - none of 26,259
      - ``make stage-margins``, run signoff-12
+
+On the 1.3 GHz grade (run g13-c) the same checks give 56.2% of 4,048 nets,
+a vclk WNS 17.5 ps apart (61.4 ps on global routes, 44.0 ps extracted, after
+the flavour recovery), and none of 26,379 endpoints that met the tree stage's
+58 ps margin fails after extraction. The capacitance figure does not improve
+on the block's, and the pending row stands for both.
 
 The capacitance target is missed. The estimate is right on the median (0.995
 in signoff-12) but each net's coupling spreads it from 0.79 to 1.21, because the coupling is

@@ -234,3 +234,42 @@ points, which the change of slope across the tables puts at about 1 ps. The
 faults that the check is for, a view of another corner or another layout or a
 derate left out or counted twice, move a figure by at least 5% of the shortest
 clock-to-output, about 14 ps. The tolerance of 5 ps lies between the two.
+
+The 1.3 GHz grade
+-----------------
+
+The grade ``dei_top_g13`` takes the same slot: its outline, ports, pin
+shapes, pin order and supply straps are release 1.1's, so its LEF abstract
+differs from the block's only in the netlist it stands for. Its views are
+built with ``make g13-views`` into ``build/g13/flow/views/`` and checked by the
+same three checks (run g13-views, on the g13-c layout). The slow view's setup
+figures agree with the layout within 0.01 ps and its clock-to-output within
+0.34 ps. What differs for the integrator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block and ECO 1
+     - 1.3 GHz grade
+   * - vclk period
+     - 909 ps
+     - 769 ps
+   * - DMA and scaler port budgets
+     - 410 ps and 365 ps
+     - 347 ps and 309 ps (the same share of the period)
+   * - Reset and crossing bounds (``set_max_delay``)
+     - 909 ps
+     - 769 ps
+   * - vclk scan chains
+     - 801 to 808 flip-flops (ECO 1)
+     - 808 and 809 flip-flops, 96 spare flops among them
+   * - Spare cells
+     - none
+     - 1,008 in 24 clusters, gates and ties ``dont_touch``
+
+The spare gates have tied inputs and open outputs, and the spare flops take
+``scan_en``, shift in their chains and load a tied 0 in functional mode. A top
+must keep them. The ports keep release 1.1's places, so a top's routing to the
+block needs no change, but its timing must use the grade's views and budgets.
+

@@ -349,6 +349,85 @@ typical-only timing view and are estimates.
      - 0
      - SIGNOFF PASS, 30 checks; mutants 90% and 90% by the main testbench
 
+   * - ``g13-a``
+     - working checkout after 7c6b65d (the grade's first settings, 4 threads)
+     - the grade's netlists for 769 ps and 909 ps, placed and routed
+       globally, pins placed anew
+     - +63.1 (769 ps), +64.0 (909 ps), global route
+     - 0
+     - +0.2, +0.5 (global route)
+     - 3 tracks on 3 edges
+     - not run
+     - 45,311 and 45,604 cells; 7,744.9 and 7,748.0 um2; SLVT 4.9% and 5.6%
+   * - ``g13-b``
+     - working checkout after 7c6b65d, 8 threads
+     - the grade to GDS, pins placed anew
+     - +43.3 (final report, 769 ps)
+     - 0
+     - +3.2
+     - 3 tracks on 3 edges
+     - 0 (router markers 0)
+     - 45,333 instances; 7,745.9 um2; recovery from 4.9% to 4.0% SLVT
+   * - ``signoff-g13-a``
+     - working checkout after 7c6b65d, the g13-b layout
+     - sign-off of ``dei_top_g13``
+     - +47.9
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - SIGNOFF FAIL: frozen (964 pins moved) and record (no row yet); every
+       other check passed
+   * - ``g13-c``
+     - working checkout after b556a2d with the code of 28521bc, 8 threads
+     - the grade to GDS with release 1.1's pins, its checks, pictures and
+       placement checks
+     - +34.4 (final report, 769 ps)
+     - 0
+     - +3.3
+     - 3 tracks on 3 edges
+     - 0 (router markers 0)
+     - 45,430 instances; 7,760.4 um2; 272 hold cells; vclk skew 19.1 ps
+       against 29.9 ps; SLVT 3.5%; every project check passes but the
+       correlation (56.2%)
+   * - ``signoff-g13-b``
+     - working checkout after b556a2d with the code of 28521bc, the g13-c layout
+     - sign-off of ``dei_top_g13`` with ``--record``
+     - +40.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; 83.19 mW; drop 1.64%
+   * - ``census-2.0``
+     - working checkout after 28521bc, release 1.1's layout
+     - hold census with the five classes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 568 hold cells: 163 macro input, 54 scan in, 349 input port, 0
+       register to register, 2 other
+   * - ``g13-views``
+     - working checkout after 28521bc, the g13-c layout
+     - ``make g13-views``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views written; LEF, Liberty and netlist checks pass
+   * - ``ci-3``
+     - clean clone of 28521bc, empty HOME, 4 threads
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 steps pass, 48 minutes
+
 Records:
 
 - ``directions.rst``: the choice of seven directions from the cell counts.
@@ -379,6 +458,11 @@ Records:
   release 1.2 commit and their verdict lines.
 - ``final.png``: the final layout, drawn by ``flow/route_picture.tcl``
   (``make runs-picture``).
+- ``g13.rst``: the 1.3 GHz grade (release 2.0): budget, netlist choice,
+  stage-by-stage figures, flavour recovery, spare cells, hold and sign-off.
+- ``g13_final.png`` and ``g13_spares.png``: the grade's routed layout
+  (``make g13-pictures``, with ``flow/route_picture.tcl``) and its spare
+  clusters (``flow/eco_picture.tcl``).
 - ``placement.png`` and ``placement_small.png``: the final placement coloured
   by unit, with the macros labelled by store, drawn by ``flow/unit_picture.py``
   (``make unit-picture``).

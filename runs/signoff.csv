@@ -31,3 +31,19 @@ dei_top_eco1,setup_slack_ns,0.0894
 dei_top_eco1,synth_cells,37232
 dei_top_eco1,timed_endpoints,52598
 dei_top_eco1,wire_length_um,316848
+dei_top_g13,bench_cycles,21247
+dei_top_g13,bench_latency_cycles,18
+dei_top_g13,bench_line_cycles,994
+dei_top_g13,cell_area_um2,7664.22
+dei_top_g13,core_area_um2,23437.9
+dei_top_g13,die_area_um2,24791.1
+dei_top_g13,excepted_endpoints,3236
+dei_top_g13,exceptions,10
+dei_top_g13,hold_slack_ns,0.002259
+dei_top_g13,max_delays_ns,0.769
+dei_top_g13,period_ns,0.769
+dei_top_g13,power_mw,83.1886
+dei_top_g13,setup_slack_ns,0.040068
+dei_top_g13,synth_cells,37177
+dei_top_g13,timed_endpoints,52790
+dei_top_g13,wire_length_um,311267
