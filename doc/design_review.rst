@@ -238,9 +238,9 @@ design was left alone.
        the same-leaf shift hold behind the 30 ps skew target.
      - serious
      - Hold at FF is repaired to 3 ps on extracted parasitics, and the gap
-       to sign-off is measured on the first routed pass. The flops and the
-       tree stay LVT. The skew target is derived from the grade's own
-       same-leaf shift links (``scripts/skew_target.py``).
+       to sign-off is measured on the first routed pass. The skew target is
+       derived from the grade's own same-leaf shift links
+       (``scripts/skew_target.py``).
      - The grade's hold census; the
        clock report against the derived target (29.9 ps from a 10th
        percentile of 22.0 ps; vclk skew 19.1 ps, run g13-c); sign-off's hold

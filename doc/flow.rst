@@ -426,8 +426,10 @@ Closing by threshold voltage. The three flavours share footprints, so a swap
 costs no area. With ``vt_first`` set, every setup repair first runs with flavour
 swaps alone and only then with sizing and buffering, and with
 ``place_setup_repair`` set it also runs at placement against the placement
-margin. Flops and clock buffers stay in the first flavour (LVT), which keeps
-the tree's balance and the same-leaf shift hold of the block.
+margin. The clock buffers are of the first flavour (LVT) and the repairs
+leave them. Flops are mapped to RVT and the repairs may swap them like any
+cell: in the grade 703 of 12,778 flops (5.5%) ended LVT or SLVT, against 494
+of 12,670 (3.9%) in the block, and the same-leaf shift hold hardly moved.
 
 Netlist. Synthesis keeps the block's settings. The netlists made for 769 ps
 and for 909 ps were both placed and routed globally (run g13-a), and the one

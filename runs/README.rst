@@ -428,6 +428,28 @@ typical-only timing view and are estimates.
      - 
      - 11 of 11 steps pass, 48 minutes
 
+   * - ``signoff-15``
+     - 0251a40, clean checkout
+     - ``make signoff``: block, ECO 1 and the grade
+     - +89.4 (block, ECO 1), +40.1 (grade)
+     - 0
+     - +1.4, +1.6, +2.3
+     - 0
+     - 0
+     - block and ECO 1: the same layouts and figures as release 1.2,
+       SIGNOFF PASS (29 and 30 checks); grade: the g13-c layout, SIGNOFF
+       PASS, 30 checks (record compared); every project check passes but the
+       correlation (58.4% block, 56.2% grade); 164 minutes
+   * - ``release-2.0-g13``
+     - 0251a40, the signoff-15 grade layout
+     - sign-off of ``dei_top_g13`` with ``--release``
+     - +40.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; mutants 90% and 90% by the main testbench
+
 Records:
 
 - ``directions.rst``: the choice of seven directions from the cell counts.
@@ -463,6 +485,8 @@ Records:
 - ``g13_final.png`` and ``g13_spares.png``: the grade's routed layout
   (``make g13-pictures``, with ``flow/route_picture.tcl``) and its spare
   clusters (``flow/eco_picture.tcl``).
+- ``release-2.0.rst`` and ``signoff_excerpt_2.0.txt``: the sign-off runs of
+  the release 2.0 commit and the verdict lines of the grade's release run.
 - ``placement.png`` and ``placement_small.png``: the final placement coloured
   by unit, with the macros labelled by store, drawn by ``flow/unit_picture.py``
   (``make unit-picture``).

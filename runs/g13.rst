@@ -25,8 +25,9 @@ the mean of eleven logic cells, and the scan flop's clock to output 25.9% and
 
 The plan was to close by flavour before size, since the three flavours share
 footprints and the slot is fixed. Every setup repair, from placement on, first
-swaps flavours alone and then sizes and buffers. Flops and clock buffers stay
-LVT, so the tree's balance and the same-leaf shift hold stay the block's.
+swaps flavours alone and then sizes and buffers. The clock buffers stay LVT.
+Flops may be swapped like other cells, which puts the same-leaf shift hold at
+risk, so the skew target is derived again from the grade's own links.
 After routing, logic cells with slack go one flavour slower, as far as the
 correlation's bound allows.
 
@@ -218,8 +219,9 @@ the flow reports +3.3 ps and sign-off +2.3 ps (run ``signoff-g13-b``), a gap of
 1.0 ps. The worst FF hold path at sign-off is a shift link into a spare
 flop's SI (``u_out.history[22]`` to ``spare_23_flop_3/SI``).
 
-The scan flops stay LVT, so the same-leaf shift links keep the block's hold:
-the hold census finds a 10th percentile of 22.0 ps over 12,058 bare
+The repairs swapped 703 of the 12,778 flops to LVT or SLVT (5.5%, against
+3.9% in the block); the rest stay RVT, as synthesis mapped them. The
+same-leaf shift links keep nearly the block's hold: the hold census finds a 10th percentile of 22.0 ps over 12,058 bare
 same-leaf shift paths, which gives a skew target of 29.9 ps
 (``scripts/skew_target.py``). The clock report measures vclk skew at
 19.1 ps.

@@ -8,7 +8,9 @@ motion detection, edge-based interpolation and recursive motion history,
 recognizes 3:2, 2:2 and mixed film per source, and sends two frame lines per
 pair to the scaler. It is implemented flat on ASAP7 at 1.1 GHz with nine
 256x64 macros (eight for the line stores, one for the motion history), as
-the first block taken through the production flow.
+the first block taken through the production flow. Release 2.0 adds a
+1.3 GHz grade of the same function in the same slot, with spare cells for
+metal-only ECOs.
 
 ![Placement by unit](runs/placement_small.png)
 
@@ -48,6 +50,59 @@ of commit 73b9e0f) unless its row names another.
 Figures through the macros rest on their typical-only timing view and are
 estimates. The workload power is 74.40 mW, of which 6.23 mW is the clock
 network and 1.19 mW leakage (signoff-12).
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 0251a40. It adds the 1.3 GHz grade `dei_top_g13`:
+release 1.2's function laid out anew at 769 ps in release 1.1's slot (the
+same outline, ports, pin shapes, pin order and M8 and M9 straps), with spare
+cells for metal-only ECOs. The RTL, testbench and model are ECO 1's patched
+copies, so the grade comes from the layout alone. It closes by threshold
+voltage before size: every setup repair from placement on swaps flavours
+first, and after routing the cells with slack go back to slower flavours.
+Its constraints (`constraints/g13`), settings (`grades/g13/settings.tcl`) and
+sign-off configuration (`signoff/dei_top_g13.toml`) are its own, and it runs
+the block's stages in `build/g13`. [runs/g13.rst](runs/g13.rst) records the
+budget, each stage, the recovery, the spares and the hold census;
+[doc/flow.rst](doc/flow.rst) (Grades) gives the method.
+
+![The grade's spare clusters](runs/g13_spares.png)
+
+From a clean checkout of the release commit, `make signoff` (`signoff-15`)
+built release 1.1's layout and ECO 1's byte for byte, built the grade (the
+same layout as run g13-c), and gave SIGNOFF PASS on all three
+configurations, with every project check passing but the listed correlation
+miss. The sign-off command with the release bars then gave SIGNOFF PASS on the
+grade (`release-2.0-g13`); the release runs of the block and ECO 1 were not
+repeated on this commit, whose layouts of them are release 1.2's byte for
+byte. [runs/release-2.0.rst](runs/release-2.0.rst) records
+the runs.
+
+Figures from run `signoff-15` (the same as `signoff-g13-b`) unless a row names
+another.
+
+| Target | Specification | Grade | Run |
+|---|---|---|---|
+| vclk setup, SS, 5% OCV, extracted | 769 ps, slack >= 0 | +40.1 ps | signoff-15 |
+| fclk and cfg_clk setup | slack >= 0 | +170.1 ps, +530.1 ps | g13-c, final report |
+| Hold, FF and SS | slack >= 0 | +2.3 ps (FF), +16.0 ps (SS) | signoff-15 |
+| Scan shift at 200 MHz, 16 chains | slack >= 0, chains shift | +251.7 ps; 16 chains pass with the 96 spare flops | signoff-15; `make g13-checks` |
+| vclk skew | derived target, at most 30 ps | 19.1 ps against 29.9 ps | `make g13-checks` (clock report, hold census) |
+| Port budgets and port-register spread | as locked | as locked (sign-off's sdc check at 3 corners); vclk port registers within 10.0 ps of their mean, 38.5 ps allowed | signoff-15 |
+| Longest `set_max_delay` | at most 769 ps | 769 ps | signoff-15 |
+| Line-store read to window head | one cycle | +183.1 ps at SS, extracted | g13-c, final report |
+| Utilization, final | about 65% at most | 60.1% (53.1% at the floorplan) | g13-c, `make g13-place-check` |
+| Latency, input to output register | 18 cycles | 18 | bench, signoff-15 |
+| Largest line, 1,920 pixels | at most 1,024 cycles | 994 | bench, signoff-15 |
+| SLVT share | at most 35% of instances | 3.5% (clock report) | `make g13-checks` |
+| Static drop per rail | at most 2.5% | 1.64% (11.5 mV) | signoff-15 |
+| Workload power | at most 95 mW | 83.19 mW | signoff-15 |
+| Outline, pins and pin order | release 1.1's | unchanged, with the M8 and M9 straps | signoff-15 (`[frozen]`) |
+| Spare clusters | every core point within about 25 um | 24 clusters, farthest point 22.7 um away | `make g13-checks` (spare census) |
+| Equivalence, routed netlist to patched RTL | equivalent | 1,266 of 1,266 compare points | `make g13-checks` |
+| `dei_top` and `dei_top_eco1` | release 1.2's figures exactly | same final DEFs byte for byte, and every sign-off figure equal to release 1.2's (+89.4 ps, +1.4 and +1.6 ps hold, 74.40 mW), SIGNOFF PASS on both | signoff-15 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-15 |
 
 Release 1.2
 -----------
@@ -97,6 +152,7 @@ How each release is built:
 
 | Release | Commit | Build |
 |---|---|---|
+| 2.0 | 0251a40 | `make signoff`: release 1.1's layout, ECO 1 on it, then the grade (`make g13`); the sign-off command on all three configurations and the project checks of each. `make g13-signoff` builds and judges the grade alone |
 | 1.2 | 4a38247 | `make signoff`: release 1.1's layout, then ECO 1 on it (`make eco1`), then both sign-off configurations and the project checks |
 | 1.1 | 48c1722 | `make signoff` on a checkout of 48c1722 |
 | 1.0 | 0437c65 | `make signoff` on a checkout of 0437c65 |
@@ -161,13 +217,23 @@ trees, routing, ECO stage, GDS; hand-off views with their checks
 ([doc/integration.rst](doc/integration.rst)); the flow release note
 ([doc/flow.rst](doc/flow.rst)); the hold recovery of release 1.1; ECO 1
 (release 1.2) with its patches, stages, sign-off configuration and checks; the
-project's checks; CI.
+1.3 GHz grade (release 2.0) with its constraints, settings, spare cells,
+sign-off configuration, checks and views; the project's checks; CI.
 
 Open, each with its row in [signoff/pending](signoff/pending):
 
 | Item | Figure | Run |
 |---|---|---|
-| Global-route capacitance correlation | 58.4% of 4,239 nets within 10%, target 90% | `make correlation`, signoff-12 |
+| Global-route capacitance correlation | 58.4% of 4,239 nets within 10%, target 90%; on the grade 56.2% of 4,048 | `make correlation`, signoff-12; `make g13-checks`, g13-c |
+
+Also open for the 1.3 GHz grade: the design review's rows DR-23 to DR-29
+were worked through by the project and have had no independent review of the
+closure; FF hold at sign-off keeps +2.3 ps, on a shift link into a spare
+flop; the flavour recovery stops at the correlation's bound, so it moved
+1,602 cells and cut standard-cell leakage at SS from 0.278 to 0.260 mW only;
+the spare census measures the free core, without the macros and their
+halos; no metal-only ECO has been made with the spares, so their use is
+described in [doc/flow.rst](doc/flow.rst) and not yet exercised.
 
 Also open for ECO 1: the design review's rows DR-20 to DR-22 were worked
 through with the change and have had no independent review; the ECO's hold at
@@ -208,7 +274,11 @@ its constraint checks, the flow on through the clock tree and the scan order
 with the floorplan and scan check, equivalence of the stitched netlist to the
 RTL, and the early sign-off run on the placed layout; then it builds ECO 1's
 patched sources, runs the sign-off command on their design, bench, coverage
-and mutants through the ECO's configuration, and the ECO cones step's tests.
+and mutants through the ECO's configuration, and the ECO cones step's tests;
+then it runs the grade's design, bench, coverage and mutants at 769 ps through
+its configuration, builds the grade through the clock tree with its placement,
+floorplan and spare census checks and their tests, and runs the tests of the
+flavour gain measurement.
 
 | Target | What it does |
 |---|---|
@@ -222,6 +292,10 @@ and mutants through the ECO's configuration, and the ECO cones step's tests.
 | `make eco1-checks` | the project checks on the ECO layout, and `make eco1-nets`, the nets that differ from the block's layout |
 | `make eco1-picture` | `runs/eco1_area.png`, the ECO's new cells |
 | `make test-eco-cones` | the ECO cones step on small cases, bad ones among them |
+| `make g13` | the 1.3 GHz grade from ECO 1's patched sources to its GDS, in `build/g13/flow` (release 1.1's layout first, for the pins) |
+| `make g13-signoff` | the grade alone: its layout, the sign-off command on `signoff/dei_top_g13.toml` and `make g13-checks` |
+| `make g13-checks` | the project checks on the grade, the spare census among them, and the census's tests |
+| `make g13-place-check`, `make g13-views`, `make g13-pictures` | the grade's placement and floorplan checks and their tests, its hand-off views with their checks, and its pictures under `runs/` |
 | `make project-checks` | reset and scan simulations, clock report, correlation, stage margins, drop cross-check, equivalence of the routed netlist, hold census |
 | `make runs-picture`, `make unit-picture` | the pictures under `runs/` |
 
