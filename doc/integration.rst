@@ -194,6 +194,15 @@ The registers that inputs reach were repaired with 8 ps of hold beyond the
 constraints' 8 ps uncertainty, which the top's tree may use at the block's
 input ports. Paths inside the block keep the uncertainty and 3 ps alone.
 
+A top that times the block flat, from its netlist and SPEF, should expect to
+read hold inside the block a few picoseconds worse than the block's own
+sign-off: the sign-off command's notes on closing (ASAP7, at 20,000 cells and
+more) report 4 to 6 ps on another design. The block's worst hold at FF is
++1.35 ps (release 1.1), +1.64 ps (ECO 1) and +2.3 ps (the 1.3 GHz grade), so
+flat timing may show misses there that the block's Liberty views do not. Such
+a top was not run here; its hold must be judged and repaired at the top, or
+the block timed through its views.
+
 The three SPEF files are alike, because the kit has one set of extraction
 rules. The constraints of each mode are those that the layout was signed off
 with, driving cells and loads included. Each port budget names the register

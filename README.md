@@ -262,7 +262,10 @@ Unchecked items:
   the scan simulation shifts every chain instead.
 - Hold at the block's ports rests on the constraints' zero minimum delays at
   the neighbours and on the 8 ps port margin. Flat timing with a top was not
-  run.
+  run. The sign-off command's notes on closing report hold inside a block
+  4 to 6 ps worse in flat timing at a top than alone, which is more than the
+  block's +1.35 ps, ECO 1's +1.64 ps and the grade's +2.3 ps at FF
+  ([doc/integration.rst](doc/integration.rst), Hand-off views).
 
 Building and testing
 --------------------
