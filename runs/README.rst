@@ -449,6 +449,26 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 30 checks; mutants 90% and 90% by the main testbench
+   * - ``release-2.0``
+     - 0251a40, the signoff-15 block layout
+     - sign-off of ``dei_top`` with ``--release``
+     - +89.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; mutants 90% and 90% by the main testbench;
+       figures equal release 1.2's
+   * - ``release-2.0-eco1``
+     - 0251a40, the signoff-15 ECO layout
+     - sign-off of ``dei_top_eco1`` with ``--release``
+     - +89.4
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; mutants 90% and 90% by the main testbench;
+       figures equal release 1.2's
 
 Records:
 
@@ -486,7 +506,7 @@ Records:
   (``make g13-pictures``, with ``flow/route_picture.tcl``) and its spare
   clusters (``flow/eco_picture.tcl``).
 - ``release-2.0.rst`` and ``signoff_excerpt_2.0.txt``: the sign-off runs of
-  the release 2.0 commit and the verdict lines of the grade's release run.
+  the release 2.0 commit and the verdict lines of its three release runs.
 - ``placement.png`` and ``placement_small.png``: the final placement coloured
   by unit, with the macros labelled by store, drawn by ``flow/unit_picture.py``
   (``make unit-picture``).

@@ -6,8 +6,9 @@ Release 2.0 is commit 0251a40: release 1.2 (release 1.1 with ECO 1) and the
 with an empty build folder, ``make signoff`` (run ``signoff-15``) built
 release 1.1's layout, ECO 1 on it and the grade, and ran the sign-off command
 and the project checks on all three configurations. The sign-off command with
-the release bars then judged the grade's layout (run ``release-2.0-g13``):
-SIGNOFF PASS.
+the release bars then judged each of the three layouts on the same checkout,
+one run at a time (runs ``release-2.0-g13``, ``release-2.0`` and
+``release-2.0-eco1``): SIGNOFF PASS on all three.
 
 Layouts
 -------
@@ -43,6 +44,8 @@ Verdicts
   signoff-15        SIGNOFF PASS dei_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
   signoff-15        SIGNOFF PASS dei_top_g13: 30 passed; not applicable: antenna, rebuilt, levels, faults
   release-2.0-g13   SIGNOFF PASS dei_top_g13: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  release-2.0       SIGNOFF PASS dei_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  release-2.0-eco1  SIGNOFF PASS dei_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
   dei_top:      synth_cells=37304 cell_area_um2=7562.8 power_mw=74.401 period_ns=0.909
                 setup_slack_ns=0.0894 hold_slack_ns=0.00135
@@ -56,18 +59,23 @@ record check compares: the block's are release 1.1's, ECO 1's are release
 1.2's, and the grade's are those of ``signoff-g13-b``. The grade's
 ``[frozen]`` table finds no change of ports, pins, pin order, outline, M8 or
 M9 against release 1.1's final layout, and its goals pass (83.19 mW against
-95 mW; 37,177 synthesized cells recorded). In the release run the figures are the
-same. At the release bars the mutants check counts the main testbench alone
+95 mW; 37,177 synthesized cells recorded). In the grade's release run the
+figures are the same. At the release bars the mutants check counts the main testbench alone
 and gives 27 of 30 and 18 of 20 (90% each, against 85% and 70%), as for the
 block; coverage by it is 100% of lines and 99.2% of branches.
-``signoff_excerpt_2.0.txt`` holds the verdict lines of the release run.
 
-The release runs of ``dei_top`` and ``dei_top_eco1`` were not repeated on this
-commit: the session's time was spent on the grade. Their layouts
-are byte for byte those of release 1.2, their ``signoff-15`` figures equal
-release 1.2's, and release 1.2's release runs (``release-1.2`` and
-``release-1.2-eco1``) passed on the same layouts. Their configurations
-changed only in where the modes stand (``signoff/dei_top_modes.toml``).
+The release runs of ``dei_top`` (``release-2.0``, 30 minutes) and
+``dei_top_eco1`` (``release-2.0-eco1``, 40 minutes) followed on the same
+checkout and layouts, each with its own output folder. Each gave SIGNOFF PASS
+with every figure equal to its ``signoff-15`` figure and to release 1.2's
+(+89.4 ps setup; hold +1.35 ps and +1.64 ps; 74.401 and 74.403 mW), and the
+record check compared all 18 recorded figures of each. ECO 1's goals pass as
+in release 1.2 (0 cells moved, 91 removed, 131 added, 585 nets rerouted). At
+the release bars both give 27 of 30 and 18 of 20 mutants by the main
+testbench (90% each), with the same five survivors as release 1.2
+(``mutants.rst``), and coverage of 100% of lines and 99.2% of branches.
+``signoff_excerpt_2.0.txt`` holds the verdict lines of all three release
+runs.
 
 Project checks
 --------------

@@ -73,11 +73,11 @@ From a clean checkout of the release commit, `make signoff` (`signoff-15`)
 built release 1.1's layout and ECO 1's byte for byte, built the grade (the
 same layout as run g13-c), and gave SIGNOFF PASS on all three
 configurations, with every project check passing but the listed correlation
-miss. The sign-off command with the release bars then gave SIGNOFF PASS on the
-grade (`release-2.0-g13`); the release runs of the block and ECO 1 were not
-repeated on this commit, whose layouts of them are release 1.2's byte for
-byte. [runs/release-2.0.rst](runs/release-2.0.rst) records
-the runs.
+miss. The sign-off command with the release bars then gave SIGNOFF PASS on
+all three on the same checkout: the grade (`release-2.0-g13`), the block
+(`release-2.0`) and ECO 1 (`release-2.0-eco1`), the last two with every
+figure equal to release 1.2's. [runs/release-2.0.rst](runs/release-2.0.rst)
+records the runs.
 
 Figures from run `signoff-15` (the same as `signoff-g13-b`) unless a row names
 another.
@@ -101,7 +101,7 @@ another.
 | Outline, pins and pin order | release 1.1's | unchanged, with the M8 and M9 straps | signoff-15 (`[frozen]`) |
 | Spare clusters | every core point within about 25 um | 24 clusters, farthest point 22.7 um away | `make g13-checks` (spare census) |
 | Equivalence, routed netlist to patched RTL | equivalent | 1,266 of 1,266 compare points | `make g13-checks` |
-| `dei_top` and `dei_top_eco1` | release 1.2's figures exactly | same final DEFs byte for byte, and every sign-off figure equal to release 1.2's (+89.4 ps, +1.4 and +1.6 ps hold, 74.40 mW), SIGNOFF PASS on both | signoff-15 |
+| `dei_top` and `dei_top_eco1` | release 1.2's figures exactly | same final DEFs byte for byte, and every sign-off figure equal to release 1.2's (+89.4 ps, +1.4 and +1.6 ps hold, 74.40 mW), SIGNOFF PASS on both | signoff-15, release-2.0, release-2.0-eco1 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-15 |
 
 Release 1.2
