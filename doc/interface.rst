@@ -289,7 +289,8 @@ acknowledged and ignored.
      - ``ID``
      - RO
      - [31:16] 0xDE10, [15:8] version, [7:0] ``DIRECTIONS``
-     - 0xDE100107 (version 1), 0xDE100207 (version 2)
+     - 0xDE100107 (version 1), 0xDE100207 (version 2), 0xDE100307
+       (version 3)
    * - 0x001
      - ``CTRL``
      - RW, set
@@ -420,8 +421,13 @@ The version field of ``ID`` tells the revisions apart.
      - 1.0, 1.1
      - First version. ``CTRL`` [7:4] read 0, and writes to them are ignored.
    * - 2
-     - 1.2 (ECO 1)
+     - 1.2 (ECO 1), 2.0 (1.3 GHz grade)
      - ``CTRL`` [7:4] ``film_disable`` turns film detection off per source.
+   * - 3
+     - 2.1 (ECO 2 on the 1.3 GHz grade)
+     - A cut or padded field clears its source's film state at its walk.
+       ``SOURCEn`` then reads video, partner previous, ``since`` 7 and both
+       locks 0.
 
 Outcomes where requests meet
 ----------------------------

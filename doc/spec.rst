@@ -299,6 +299,13 @@ and 32 region flags. At the walk, in this order:
    the new ``since`` is 5 or more.
 2. 2:2. ``lock22 = (strong and pb != pb_last) ? lock22 + 1 : 0``, then
    ``pb_last = pb``.
+   From version 3, a field whose ``cut`` or ``padded`` bit is set then clears
+   its source's film state: ``lock32 = 0``, ``lock22 = 0`` and ``since = 7``,
+   and steps 3 and 4 give video and previous whatever ``lock_threshold``
+   holds. Such a field comes from a source that was switched or lost its
+   timing within the field, so the cadence learnt before it must not carry
+   over. The source locks again only after ``lock_threshold`` more regular
+   fields, and the other sources are untouched.
 3. Mode. ``film32`` if ``lock32 >= lock_threshold``, else ``film22`` if
    ``lock22 >= lock_threshold``, else ``video``.
 4. Partner for the next field. In film32 with ``q = since + 1`` (the phase of
@@ -720,3 +727,14 @@ that every existing register keeps its name and bit positions. The bits pass
 through the register file, the pending set and the active set like the rest
 of the set, and the cadence unit clears the film flag of a pair whose field's
 source has its bit set. The flow document gives the ECO procedure.
+
+Version 3 adds the clear of a cut or padded field (see Cadence) and is built
+as ECO 2 on the routed database of the 1.3 GHz grade (release 2.0), in metal
+alone with the grade's spare cells. Its RTL is version 2 with the patch in
+``eco/eco2``, an override of the walk's next state ahead of the source
+registers' reset gating, so that every existing register and next-state net
+keeps its name. The select is the input unit's own ``field_cut`` and
+``field_padded``, which hold until the walk of their field is done. A clean
+switch between two formats of the same width at a field boundary leaves
+every line regular, so the block cannot see it. The integration notes give
+the software procedure for that case.

@@ -1,0 +1,104 @@
+{
+  "top": "dei_top",
+  "files": [
+    "build/eco2/src/rtl/dei_pkg.sv",
+    "build/eco2/src/rtl/dei_sync.sv",
+    "build/eco2/src/rtl/dei_clkgate.sv",
+    "build/eco2/src/rtl/dei_sram.sv",
+    "build/eco2/src/rtl/dei_in.sv",
+    "build/eco2/src/rtl/dei_linestore.sv",
+    "build/eco2/src/rtl/dei_histstore.sv",
+    "build/eco2/src/rtl/dei_window.sv",
+    "build/eco2/src/rtl/dei_motion.sv",
+    "build/eco2/src/rtl/dei_ela.sv",
+    "build/eco2/src/rtl/dei_interp.sv",
+    "build/eco2/src/rtl/dei_cadence.sv",
+    "build/eco2/src/rtl/dei_filmblend.sv",
+    "build/eco2/src/rtl/dei_out.sv",
+    "build/eco2/src/rtl/dei_regs.sv",
+    "build/eco2/src/rtl/dei_passthru.sv",
+    "build/eco2/src/rtl/dei_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "vclk",
+      "period_ns": 0.769,
+      "target_ns": 0.769
+    },
+    {
+      "port": "fclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "vclk_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dei_tb",
+    "files": [
+      "build/eco2/src/tb/dei_model.sv",
+      "build/eco2/src/tb/dei_pictures.sv",
+      "build/eco2/src/tb/dei_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ready +seed=2",
+      "+test=stalls +seed=3",
+      "+test=sources +seed=4",
+      "+test=commit +seed=5",
+      "+test=resets +seed=6",
+      "+test=film +seed=7",
+      "+test=edges +seed=8",
+      "+test=alignment +seed=9",
+      "+test=pauses +seed=10",
+      "+test=gaps +seed=11",
+      "+test=crossings +seed=12",
+      "+test=leave +seed=13",
+      "+test=handover +seed=14",
+      "+test=threshold0 +seed=15",
+      "+test=switch +seed=16",
+      "+test=midreset +seed=17"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco2/src/tb/dei_model.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/g13/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Motion Adaptive Deinterlacing Combining with Texture Detection and Its FPGA Implementation, section 2"
+    ]
+  }
+}
