@@ -99,6 +99,42 @@ module reset_tb;
     $display("cfg_rst_n released at %0.3f ns after %0d edges", $realtime, CFG_RESET_EDGES);
   end
 
+  // A CUT FIELD AT RESET
+  // With CUT_AT_RESET the input unit's field_cut is held at 1 through the vclk reset, as when a
+  // reset comes in the walk of a cut field. No source may leave the reset with since at 7.
+`ifdef CUT_AT_RESET
+  initial begin
+`ifdef NETLIST
+    force dut.\u_in.field_cut$_SDFFE_PP0P_ .QN = 1'b0;
+`else
+    force dut.u_in.field_cut = 1'b1;
+`endif
+    $display("field_cut held at 1 through the vclk reset");
+    // held past the two synchronizer stages, so that the last reset edge sees it too
+    wait (vclk_released);
+    repeat (4) @(posedge vclk);
+`ifdef NETLIST
+    release dut.\u_in.field_cut$_SDFFE_PP0P_ .QN;
+`else
+    release dut.u_in.field_cut;
+`endif
+  end
+
+`ifdef NETLIST
+  wire [11:0] since_low = {
+    dut.\u_cadence.gen_source[0].value[4]$_SDFF_PP0_ .QN, dut.\u_cadence.gen_source[0].value[5]$_SDFF_PP0_ .QN,
+    dut.\u_cadence.gen_source[0].value[6]$_SDFF_PP0_ .QN, dut.\u_cadence.gen_source[1].value[4]$_SDFF_PP0_ .QN,
+    dut.\u_cadence.gen_source[1].value[5]$_SDFF_PP0_ .QN, dut.\u_cadence.gen_source[1].value[6]$_SDFF_PP0_ .QN,
+    dut.\u_cadence.gen_source[2].value[4]$_SDFF_PP0_ .QN, dut.\u_cadence.gen_source[2].value[5]$_SDFF_PP0_ .QN,
+    dut.\u_cadence.gen_source[2].value[6]$_SDFF_PP0_ .QN, dut.\u_cadence.gen_source[3].value[4]$_SDFF_PP0_ .QN,
+    dut.\u_cadence.gen_source[3].value[5]$_SDFF_PP0_ .QN, dut.\u_cadence.gen_source[3].value[6]$_SDFF_PP0_ .QN};
+  wire [11:0] since_bits = ~since_low;
+`else
+  wire [11:0] since_bits = {dut.u_cadence.gen_source[0].value[6:4], dut.u_cadence.gen_source[1].value[6:4],
+                            dut.u_cadence.gen_source[2].value[6:4], dut.u_cadence.gen_source[3].value[6:4]};
+`endif
+`endif
+
   // KNOWN OUTPUTS
   // Outputs are sampled in the middle of each cycle of their clock. From the third vclk edge of
   // the reset, dma_ready and scl_valid are low. From the release on, every control output is
@@ -134,7 +170,15 @@ module reset_tb;
     end
   end
 
+  int cfg_reset_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_reset_edges++;
+  end
+
+  // The bus is held at address 0, the ID, so a read-back not gated by the reset shows here.
   always @(negedge cfg_clk) begin
+    if (!cfg_rst_n && cfg_reset_edges >= 3 && reg_rdata !== '0) wrong("reg_rdata", "not 0 in reset");
     if (cfg_released) begin
       if ($isunknown(reg_ack)) wrong("reg_ack", "unknown");
       if ($isunknown(reg_rdata)) wrong("reg_rdata", "unknown");
@@ -166,6 +210,12 @@ module reset_tb;
       errors++;
       $error("root gated clock is unknown while idle");
     end
+`ifdef CUT_AT_RESET
+    if (since_bits !== '0) begin
+      errors++;
+      $error("since of the four sources is %b after a reset with field_cut at 1", since_bits);
+    end
+`endif
     if (errors == 0) begin
       $display("RESET PASS: outputs known and at their idle values for %0d vclk cycles after reset, root gate closed for the last %0d",
                IDLE_CYCLES, CLOSED_CYCLES);
