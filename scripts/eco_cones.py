@@ -477,6 +477,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the proof's files")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--free", action="append", default=[], help="outputs that the layout rewires, such as scan outputs")
+    parser.add_argument("--spares", action="append", default=[], help="cells of the layout that no netlist holds, such as spare cells")
+    parser.add_argument("--equal", action="store_true", help="prove that no compare point differs, and write no patch")
     parser.add_argument("liberty", nargs="+")
     options = parser.parse_args()
 
@@ -490,7 +492,8 @@ def main():
                            if cells[master]["sequential"] and name not in routed.instances)
     dropped_registers = sorted(name for name, (master, _) in routed.instances.items()
                                if cells[master]["sequential"] and name not in changed.instances
-                               and master.startswith(("DFF", "SDF", "fakeram")))
+                               and master.startswith(("DFF", "SDF", "fakeram"))
+                               and not any(fnmatch.fnmatchcase(name, pattern) for pattern in options.spares))
     if dropped_registers:
         fail(f"registers of the layout are gone from the changed netlist: {' '.join(dropped_registers[:5])}")
 
@@ -584,6 +587,18 @@ def main():
             extra.append({name: value ^ (generator.random() < 1 / 16) for name, value in counterexample.items()})
     else:
         fail("no proof after 40 rounds")
+
+    if options.equal:
+        with open(options.report, "w") as file:
+            file.write(f"patterns: {PATTERNS} random and {len(extra)} from counterexamples, {round_number} proof rounds\n")
+            file.write(f"compare points: {len(points)}, proven equal: {len(equal_points)}, changed: {len(changed_points)}\n")
+            for name, pin, _, _ in changed_points:
+                file.write(f"  changed {name} {pin}\n")
+        print(open(options.report).read(), end="")
+        if changed_points:
+            fail(f"{len(changed_points)} compare points differ, such as {changed_points[0][0]} {changed_points[0][1]}")
+        print("eco-cones: every compare point is proven equal")
+        return
 
     if not changed_points:
         fail("the netlists are equal, so there is nothing to patch")

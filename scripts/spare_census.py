@@ -191,8 +191,11 @@ def read_def(path, macro_sizes, sites):
             missing.add(master)
     if missing:
         fail(f"no LEF SIZE of macro {', '.join(sorted(missing))}")
+    # A spare gate is in use once its output joins a net.
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    used = set(re.findall(r"\(\s*(spare_\d+_\w+)\s+Y\s*\)", nets.group(1))) if nets else set()
     return {"path": path, "units": units, "die": die, "rows": rows, "macros": macros,
-            "spares": spares, "components": declared}
+            "spares": spares, "components": declared, "used": used, "has_nets": nets is not None}
 
 
 # CLUSTERS
@@ -268,6 +271,7 @@ def main():
     parser.add_argument("--limit", type=float, default=25.0, metavar="UM")
     parser.add_argument("--report", metavar="FILE")
     parser.add_argument("--lef", action="append", default=[], metavar="FILE")
+    parser.add_argument("--left", action="store_true", help="count only the spare gates that no change has used")
     args = parser.parse_args()
     report_path = args.report
     if not args.limit > 0 or math.isinf(args.limit):
@@ -285,6 +289,12 @@ def main():
     spares = layout["spares"]
     if not spares:
         fail(f"no spare cells in {layout['path']}")
+    if args.left:
+        if not layout["has_nets"]:
+            fail(f"{layout['path']} has no NETS section, so the spares in use are unknown")
+        used = sorted(layout["used"])
+        say(f"spare gates in use: {len(used)}" + (f" ({' '.join(used)})" if used else ""))
+        spares = [spare for spare in spares if spare[2] not in layout["used"]]
 
     # CLUSTER TABLE
     clusters = clusters_of(spares, units)

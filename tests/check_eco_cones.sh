@@ -24,6 +24,15 @@ rare() {
 }
 expect rare pass rare
 
+# The proof of a finished patch: the routed case against itself and against the changed one
+proof() {
+  mkdir -p "$work/$1"
+  python3 scripts/eco_cones.py --equal --routed $cases/routed.v --changed "$2" --patch "$work/$1/patch.tcl" \
+    --report "$work/$1/report.txt" --work "$work/$1" $libraries
+}
+expect proof_equal pass proof proof_equal $cases/equal.v
+expect proof_changed "compare points differ" proof proof_changed $cases/changed.v
+
 # BAD INPUTS
 expect equal "nothing to patch" cones equal $cases/equal.v
 expect dropped "registers of the layout are gone" cones dropped $cases/dropped.v

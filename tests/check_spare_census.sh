@@ -46,6 +46,14 @@ else
   not_made ties_removed
 fi
 
+# Every spare gate taken by a change, counted as spares left
+if python3 tests/cases/spare_census_cases.py gates_used "$good" "$work/gates_used.def" \
+     > "$work/gates_used.make.log" 2>&1; then
+  expect gates_used_left "no gate" python3 scripts/spare_census.py "$work/gates_used.def" --left "${lefs[@]}"
+else
+  not_made gates_used
+fi
+
 # A missing layout is a failure, not a pass.
 expect no_def "cannot read" python3 scripts/spare_census.py "$work/missing.def" "${lefs[@]}"
 

@@ -5,7 +5,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 import spare_census as census
 
-CASES = ("cluster_removed", "ties_removed", "truncated")
+CASES = ("cluster_removed", "ties_removed", "gates_used", "truncated")
 
 if len(sys.argv) < 4 or sys.argv[1] not in CASES:
     sys.exit(f"usage: spare_census_cases.py {'|'.join(CASES)} GOOD_DEF BAD_DEF [LEF...]")
@@ -56,6 +56,17 @@ elif case == "ties_removed":
         sys.exit(f"no spare tie cell in {source}")
     result, removed = without(rf"spare_{tied[0]}_tie(?:lo|hi)\S*", body)
     print(f"{removed} tie cells of cluster {tied[0]} removed")
+
+# GATES USED
+# Every spare gate's output joins one new net, as if a change had taken them all.
+elif case == "gates_used":
+    gates = re.findall(rf"^[ \t]*-[ \t]+(spare_\d+_(?:{'|'.join(census.GATES)})_\d+)\s", body, re.M)
+    nets = re.search(r"^NETS\s+(\d+)\s*;", text, re.M)
+    if not gates or not nets:
+        sys.exit(f"no spare gate or no NETS section in {source}")
+    net = "- spare_gates_used " + " ".join(f"( {name} Y )" for name in gates) + " + USE SIGNAL ;\n"
+    result = text[:nets.start()] + f"NETS {int(nets.group(1)) + 1} ;\n" + net + text[nets.end():].lstrip("\n")
+    print(f"{len(gates)} spare gates joined to one net")
 
 # TRUNCATED
 # The cut falls mid-line, as a full disk or an interrupted copy leaves it.
