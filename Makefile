@@ -203,18 +203,20 @@ $(FLOW_DIR)/ir_drop_report.txt: $(FLOW_DIR)/final.odb flow/ir_drop.tcl $(FLOW_CO
 	$(RUN_PNR) flow/ir_drop.tcl > $(FLOW_DIR)/ir_drop.log 2>&1 || { tail -20 $(FLOW_DIR)/ir_drop.log; exit 1; }
 
 # SIGN-OFF
-# The block's layout is rebuilt as far as the GDS and ECO 1 is made on it. The sign-off command
-# judges each configuration, and the project's own checks follow, whatever the verdicts.
+# The block's layout is rebuilt as far as the GDS, ECO 1 is made on it, the grade is built and
+# ECO 2 is made on the grade. The sign-off command judges each configuration, and the project's own
+# checks follow, whatever the verdicts.
 PROJECT_CHECKS ?=
 SIGNOFF_OUT ?= build/signoff/dei_top
 ECO1_SIGNOFF_OUT ?= build/signoff/dei_top_eco1
 G13_SIGNOFF_OUT ?= build/signoff/dei_top_g13
-signoff: gds eco1 g13
+signoff: gds eco1 g13 eco2
 	signoff run signoff/dei_top.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	signoff run signoff/dei_top_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) g13-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 # The grade alone: its layout, the sign-off command on its configuration and its project checks.
@@ -444,10 +446,11 @@ g13-pictures: g13 flow/eco_picture.tcl
 
 # The grade's spare cells against the reach that the settings give, on its final layout
 .PHONY: spare-census test-spare-census g13-checks
+SPARE_CENSUS_ARGS ?=
 LAYOUT_LEFS = $$(echo 'source $(SETUP_DIR)/libs.tcl; puts [concat $$cell_lefs $$macro_lef]' | tclsh)
 spare-census: $(FLOW_DIR)/final.odb
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/spare_census.py $(FLOW_DIR)/final.def --limit 25 --report $(CHECKS_DIR)/spare_census.txt \
+	python3 scripts/spare_census.py $(FLOW_DIR)/final.def --limit 25 $(SPARE_CENSUS_ARGS) --report $(CHECKS_DIR)/spare_census.txt \
 	  $$(for lef in $(LAYOUT_LEFS); do echo --lef $$lef; done)
 SPARE_DEF ?= $(FLOW_DIR)/final.def
 test-spare-census:
@@ -461,4 +464,93 @@ g13-checks: g13
 	  $(G13_MAKE) $$check RESET_NETLIST=$(G13_DIR)/flow/final.v IR_CONFIG=signoff/dei_top_g13.toml SKEW_FROM_CENSUS=1 || status=1; \
 	done; \
 	$(G13_MAKE) test-spare-census NO_SPARES_DEF=$(abspath $(FLOW_DIR))/final.def || status=1; \
+	exit $$status
+
+# ECO 2: METAL-ONLY, ON THE GRADE
+# ECO 1's and then ECO 2's patches, applied to a copy of rtl/ and tb/. The ECO is a stage on the
+# grade's routed database, in a folder of its own, that only connects spare cells: no cell is
+# added, removed, moved, resized or swapped in flavour.
+ECO2_DIR := $(abspath build/eco2)
+ECO2_PATCHES = $(sort $(wildcard eco/eco2/*.patch))
+.PHONY: eco2-src
+eco2-src: $(ECO2_DIR)/src/patched
+$(ECO2_DIR)/src/patched: $(ECO1_PATCHES) $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+ECO2_RTL = $(filter-out models/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/eco2/design.json))
+ECO2_MAKE = $(MAKE) ECO=eco2 GRADE=g13 FLOW_DIR=$(ECO2_DIR)/flow DESIGN=eco/eco2/design.json RTL_FILES="$(ECO2_RTL)" \
+            SDC_DIR=constraints/g13 SYNTH_SDC=$(G13_SYNTH_SDC) GRADE_SETTINGS=grades/g13/settings.tcl \
+            CHECKS_DIR=$(ECO2_DIR)/checks ECO_START=$(G13_DIR)/flow/final.odb
+.PHONY: eco2-synth
+eco2-synth: eco2-src
+	$(ECO2_MAKE) synth
+.PHONY: eco2 eco2-bind
+eco2-bind: eco2-src
+	$(ECO2_MAKE) $(ECO2_DIR)/flow/eco2_bind.odb
+	@head -3 $(ECO2_DIR)/flow/eco2_bind.txt
+eco2: g13 eco2-src
+	$(ECO2_MAKE) gds
+	@cat $(ECO2_DIR)/flow/final_report.txt
+.PHONY: eco2-reset-sim
+ECO2_RESET_NETLIST ?= $(ECO2_DIR)/flow/synth/synth.v
+eco2-reset-sim: eco2-src
+	$(ECO2_MAKE) reset-sim RESET_DEFINES=+define+CUT_AT_RESET RESET_NETLIST=$(ECO2_RESET_NETLIST)
+.PHONY: test-eco2-reset-sim
+test-eco2-reset-sim: eco2-src
+	$(ECO2_MAKE) $(ECO2_DIR)/flow/synth/synth.v
+	CHECKS_DIR=$(ECO2_DIR)/checks RUN_SIM="$(RUN_SIM)" RUN_SYNTH="$(RUN_SYNTH)" RTL_FILES="$(ECO2_RTL)" \
+	  FLOW_DIR=$(ECO2_DIR)/flow RESET_DEFINES=+define+CUT_AT_RESET tests/check_reset_sim.sh
+
+# MASK REPORT
+# The layers of one GDS against those of its start, by XOR. It passes when only metal and via
+# layers from M1 and V1 up differ. ECO 2's checks set the two GDS files.
+.PHONY: mask-report test-mask-report
+MASK_START ?=
+MASK_GDS ?=
+mask-report:
+	@test -n "$(MASK_START)" -a -n "$(MASK_GDS)" || { echo "MASK FAIL: MASK_START and MASK_GDS are not set"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/mask_report.py $(MASK_START) $(MASK_GDS) dei_top --threads 4 --report $(CHECKS_DIR)/mask_report.txt
+test-mask-report:
+	CHECKS_DIR=$(CHECKS_DIR) tests/check_mask_report.sh
+
+# ECO 2 CHECKS
+# The nets that ECO 2 changed or rerouted against the grade's final DEF, its used spares and new
+# wires in a picture for runs/, and its own project checks. Stage margins belong to a tree stage
+# and the correlation to the grade's flow, so neither is run on ECO 2.
+.PHONY: eco2-nets eco2-picture eco2-checks eco2-views eco2-signoff
+eco2-nets: eco2
+	@mkdir -p $(ECO2_DIR)/checks
+	python3 scripts/eco_nets.py $(G13_DIR)/flow/final.def $(ECO2_DIR)/flow/final.def --report $(ECO2_DIR)/checks/eco2_nets.txt
+
+eco2-picture: eco2 flow/eco2_picture.tcl
+	PICTURE_DEF=$(ECO2_DIR)/flow/final.def PICTURE=runs/eco2_spares.png ECO_CELLS=$(ECO2_DIR)/flow/eco2_touched.tcl \
+	  PICTURE_RESOLUTION=0.05 $(OPENROAD) -gui flow/eco2_picture.tcl > $(ECO2_DIR)/picture.log 2>&1 || { tail $(ECO2_DIR)/picture.log; exit 1; }
+	@grep "^new cells" $(ECO2_DIR)/picture.log
+
+ECO2_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final spare-census mask-report
+# The tests of the reset simulation's ECO 2 cases and of the mask report run here too, and the
+# function's coverage and mutants run in ECO 2's sign-off.
+eco2-checks: eco2 eco2-nets
+	@status=0; for check in $(ECO2_CHECKS); do \
+	  $(ECO2_MAKE) $$check RESET_NETLIST=$(ECO2_DIR)/flow/final.v RESET_DEFINES=+define+CUT_AT_RESET \
+	    HOLD_CENSUS_BEFORE=eco2_bind IR_CONFIG=signoff/dei_top_g13_eco2.toml SKEW_FROM_CENSUS=1 SPARE_CENSUS_ARGS=--left \
+	    MASK_START=$(G13_DIR)/flow/final.gds MASK_GDS=$(ECO2_DIR)/flow/final.gds || status=1; \
+	done; \
+	$(MAKE) test-eco2-reset-sim || status=1; \
+	$(ECO2_MAKE) test-mask-report || status=1; \
+	exit $$status
+
+eco2-views: eco2
+	$(ECO2_MAKE) views views-check VIEWS_CHECK_DIR=$(ECO2_DIR)/views-check
+
+# ECO 2 alone: its layout, the sign-off command on its configuration and its project checks
+ECO2_SIGNOFF_OUT ?= build/signoff/dei_top_g13_eco2
+eco2-signoff: eco2
+	signoff run signoff/dei_top_g13_eco2.toml -j $(THREADS) --out $(ECO2_SIGNOFF_OUT); status=$$?; \
+	$(MAKE) eco2-checks || status=1; \
 	exit $$status

@@ -39,5 +39,11 @@ step g13_function signoff run signoff/dei_top_g13.toml --only design,bench,cover
 step g13_place_check make g13-place-check
 step vt_gain_tests tests/check_vt_gain.sh
 
+# ECO 2: its patched sources with their design and bench checks, and the mask report's tests. Its
+# coverage, mutants, layout and the tests of its reset cases run in make signoff.
+step eco2_sources make eco2-src
+step eco2_function signoff run signoff/dei_top_g13_eco2.toml --only design,bench --out build/signoff/ci-eco2
+step mask_report_tests make test-mask-report
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
