@@ -387,10 +387,10 @@ points and copied 119 gates and 12 registers, the sweep removed 91 gates, and
 repair resized. No start cell moved. The stages from the patched RTL to the
 GDS took about 14 minutes at 8 threads, 6 of them in the cones step.
 
-A metal-only ECO would keep every cell and fill in place (the ``base_layers``
-item of ``[frozen]``), so it needs spare cells placed in the release's own
-layout. Releases 1.1 and 1.2 have none. The 1.3 GHz grade carries them, and
-the section on grades says how an ECO uses them.
+A metal-only ECO keeps every cell and fill in place (the ``base_layers`` item
+of ``[frozen]``), so it needs spare cells placed in the release's own layout.
+Releases 1.1 and 1.2 have none. The 1.3 GHz grade carries them, and ECO 2 is
+made with them (see Metal-only ECO).
 
 Grades
 ------
@@ -480,13 +480,80 @@ builder. Their clock pins hang on the ungated vclk net and their enables on
 like any other flop. ``make spare-census`` lists the clusters and the farthest
 core point from any of them.
 
-A metal-only ECO on a grade maps its patch onto free spares near the changed
-registers instead of copying gates. It disconnects a spare's inputs from the
-tie, connects them and its output, and reroutes only those nets, so that every
-cell and fill stays in place (the ``base_layers`` item of ``[frozen]``). A
-spare flop that takes a new function keeps its place in the scan chain and its
-free-running vclk leaf; a register that needs a gated clock gets the enable
-through a spare gate in front of its D pin.
+Metal-only ECO
+--------------
+
+ECO 2 (``make eco2``, release 2.1) changes the grade's function in the metal
+and via layers alone, with the grade's spare cells. The patches in
+``eco/eco2`` are applied after ECO 1's to a copy in ``build/eco2/src``, the
+patched RTL is synthesized at 769 ps with the grade's settings, and the stages
+below run in ``build/eco2/flow`` on a copy of the grade's final database. Each
+saves its result and runs again only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Reads, writes
+   * - Cones
+     - ``scripts/eco_cones.py``
+     - grade's ``final.v`` and the new netlist; ``cones.txt``
+   * - Spare map
+     - ``scripts/eco_spares.py``, ``eco/eco2/spares.txt``
+     - both netlists and the recipe; ``spare_map.tcl``, ``spare_map.txt``
+   * - Bind
+     - ``flow/eco2_bind.tcl``
+     - grade's ``final.odb`` and parasitics; ``eco2_bind``, ``eco2_bind.txt``
+   * - Route
+     - ``flow/eco2_route.tcl``, ``flow/eco_hold.tcl``
+     - ``eco2_bind``; ``detail_route``
+   * - Check
+     - ``flow/eco2_check.tcl``
+     - ``detail_route``; ``eco``
+   * - Final, GDS
+     - ``flow/final.tcl``, ``flow/merge_gds.py``
+     - ``eco``; ``final``, ``final.gds``
+
+The cones step is ECO 1's proof. It lists the changed register inputs and
+their cones in the new netlist, which are only a record here, because the new
+netlist's gates cannot be placed.
+
+The spare map is written by hand as a recipe in spare types (NAND2, NOR2,
+INV, AOI22, OAI22, BUF). A gate's inputs name nets by what they carry: a
+register's output (``q:``) or data input (``d:``), any net of equal value
+(``same:``) or of the complement (``not:``), or a named net. A ``rewire`` line
+moves one input of the gate in front of a register, and a ``move`` line moves
+register pins. The script proves every candidate net of a reference equal to
+the first, applies the recipe to the routed netlist and proves that netlist
+equal to the new one at every compare point, before any pin moves. A recipe
+that is wrong stops here. Its report counts the gates of each changed bit.
+
+The bind stage first reads the present slack of the changed endpoints on the
+grade's extracted layout. Each gate then takes the free spare of its type
+with the least wire to its pins, over three passes so that linked gates
+settle near each other. A spare is free while its output drives nothing, and
+one is skipped when no M2 track crosses one of its pins clear of another
+net's wire or via. Of a reference's equal candidates, the net with the pin
+nearest the spare is taken. The spare's inputs leave the cluster's tie net.
+The bound paths are timed before routing: the change in slack on placement
+estimates is added to the extracted slack, and a negative result stops the
+stage.
+
+The route takes the wires off the nets whose pins changed and routes them
+with every other net held (``flow/eco_hold.tcl``, as in ECO 1). No cell moves,
+so the fill stays. Antennas must come out clean, since a diode is a
+base-layer cell. The check stage times the routed change and its limits. It
+cannot add a repair cell, so a violation stops it, and the fix goes back to
+the choice of spare, the wiring or a spare buffer or inverter in the recipe.
+
+``make eco2-checks`` runs ECO 2's project checks: the reset simulation with
+``field_cut`` held at 1 through the reset, scan, the clock report, the drop
+cross-check, equivalence, the hold census, the census of the spares left
+(``--left``) and the mask report (``scripts/mask_report.py``), which compares
+the two GDS files by XOR and passes only when metal and via layers from M1 and
+V1 up differ. ``make eco2-nets`` lists the nets that differ from the grade's
+layout.
 
 What a partition brings
 -----------------------

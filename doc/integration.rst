@@ -114,15 +114,18 @@ A multiview source that is switched or loses its timing in the middle of a
 field reaches the block with lines cut short or padded. From version 3 the
 block clears that source's cadence state at the field's walk (``since`` 7,
 both locks 0, mode video), so the next fields of the source are interpolated
-as video until ``lock_threshold`` regular fields lock it again.
+as video until it locks again, at the earliest after ``lock_threshold``
+regular fields.
 
 A clean switch at a field boundary between two formats of the same width
 leaves every line regular, so the block cannot see it. A source locked in
 film would then weave up to three fields with partners from the old cadence.
 Software drives the switcher, so it must take the source out of film itself:
 
-- In the commit that goes with the switch, set the source's
-  ``film_disable`` bit (``CTRL`` [4 + s]).
+- Set the source's ``film_disable`` bit (``CTRL`` [4 + s]) in a commit that
+  takes effect at the start of the source's last field of the old format.
+  The DMA reads F(n+1) one field ahead, so that field is the first that
+  reads the new format, and it would be woven with it.
 - Clear the bit after five plus ``lock_threshold`` of that source's fields.
   By then ``since`` has passed 4 without a repeat and ``lock22`` has cleared,
   so the source can only lock again on the new material.

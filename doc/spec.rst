@@ -304,8 +304,10 @@ and 32 region flags. At the walk, in this order:
    and steps 3 and 4 give video and previous whatever ``lock_threshold``
    holds. Such a field comes from a source that was switched or lost its
    timing within the field, so the cadence learnt before it must not carry
-   over. The source locks again only after ``lock_threshold`` more regular
-   fields, and the other sources are untouched.
+   over. The other sources are untouched. The source can lock again at the
+   earliest after ``lock_threshold`` regular fields: 2:2 relocks after exactly
+   that many, while 3:2 needs a repeat and then ``lock_threshold`` more whole
+   cycles of five fields, and may meanwhile lock as film22 for a while.
 3. Mode. ``film32`` if ``lock32 >= lock_threshold``, else ``film22`` if
    ``lock22 >= lock_threshold``, else ``video``.
 4. Partner for the next field. In film32 with ``q = since + 1`` (the phase of

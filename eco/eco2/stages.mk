@@ -44,6 +44,6 @@ $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/eco2_route.inputs
 	$(RUN_PNR) flow/eco2_route.tcl > $(FLOW_DIR)/eco2_route.log 2>&1 || { tail -20 $(FLOW_DIR)/eco2_route.log; exit 1; }
 
 # Timing and limits on the routed change; no repair cell may be added.
-$(eval $(call inputs,eco,flow/eco2_check.tcl $(FLOW_COMMON) $(FLOW_DIR)/detail_route.odb $(TIMED),))
+$(eval $(call inputs,eco,flow/eco2_check.tcl $(FLOW_COMMON) $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/cones.txt $(TIMED),))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(RUN_PNR) flow/eco2_check.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
