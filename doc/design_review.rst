@@ -7,7 +7,9 @@ operation, limits and mode changes, and budgets. The table keeps each finding,
 its fix in the specification, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=NAME``). Rows DR-23 to DR-29
 are the findings of the review of the 1.3 GHz grade's plan and limits, each
-closed by a run of the grade named in the row. Rows DR-20 to DR-22
+closed by a run of the grade named in the row. Rows DR-30 to DR-34 are the
+findings of the review of ECO 2's plan (the metal-only change on the grade),
+each closed by the test or run named in the row. Rows DR-20 to DR-22
 cover ECO 1 (``film_disable``, version 2). They were worked through with the
 change and have had no independent review. Their multiview test is part of
 ECO 1's testbench patch and runs after the film test, with both resets
@@ -277,3 +279,52 @@ design was left alone.
        never under the routed stage's 12 ps.
      - ``make correlation`` on the grade (vclk WNS 61.4 ps at global route,
        44.0 ps extracted, 17.5 ps apart, run g13-c)
+   * - DR-30
+     - A clean switch at a field boundary between formats of one width
+       leaves every line regular, so it never sets ``cut`` or ``padded``, and
+       a source locked as film weaves its next fields with partners from the
+       old cadence.
+     - serious
+     - The clear is claimed only for a field whose timing breaks within it.
+       For a clean switch, software sets the source's ``film_disable`` from
+       its last field of the old format and clears it after five plus
+       ``lock_threshold`` of its fields (integration notes, Source switches).
+     - ``test=film``, its switch part, without and with the procedure
+   * - DR-31
+     - The change was sized as a dozen gates, and an override on each of the
+       15 bits takes 16 to 31 spare gates over two or three clusters.
+     - serious
+     - The RTL patch is a final override, so the old next state proves equal.
+       The spare map moves each cleared bit's reset-gating input to one
+       shared net and gives each set bit two gates, and the instances are
+       chosen against the endpoints' present slack and timed before routing.
+     - The spare map's report (10 gates, proven at 13,882 compare points) and
+       the 61 endpoints' setup at SS, 67.0 ps on the grade and 67.1 ps after
+       ECO 2 (run eco2-a)
+   * - DR-32
+     - Held wiring and a rerouted-nets bound fixed in advance conflicted in
+       ECO 1, whose goal was set after its route.
+     - serious
+     - ECO 1's rule for letting nets go, a ``nets_rerouted`` goal of the nets
+       whose pins change plus an allowance stated before the route, and pin
+       access checked before binding.
+     - ``nets_rerouted`` 23 against the goal of 43, no net let go
+       (run eco2-a), listed in ``runs/eco2.rst``
+   * - DR-33
+     - The cadence unit's ``status_cut`` and ``status_padded`` load one step
+       after the update, so tapping them clears the next walk's source.
+     - minor
+     - The select is the input unit's ``field_cut`` and ``field_padded``.
+     - ``test=sources``, its handover part (a cut field followed at once by
+       another source's regular field)
+   * - DR-34
+     - A force behind the reset gating gives every source ``since`` 7 at a
+       reset edge with ``field_cut`` at 1, and an ``ID`` term decoded from the
+       address alone drives ``reg_rdata`` in the cfg_clk reset.
+     - minor
+     - The forces come ahead of the reset gating, and the ``ID`` term uses
+       the qualified select of ``ID``'s other set bits.
+     - The reset simulation with ``field_cut`` held at 1, on the RTL and the
+       routed netlist, which fails both bad cases (``make eco2-checks``), and
+       ``test=resets``, its mid-traffic reset part with a read in the first
+       cycle after each reset
