@@ -305,3 +305,26 @@ The spare gates have tied inputs and open outputs, and the spare flops take
 must keep them. The ports keep release 1.1's places, so a top's routing to the
 block needs no change, but its timing must use the grade's views and budgets.
 
+ECO 2 on the grade
+------------------
+
+ECO 2 (release 2.1, version 3) is the grade with ten spare gates connected in
+metal. Its views are built with ``make eco2-views`` into
+``build/eco2/flow/views/`` and pass the same three checks (run eco2-a). Against
+the grade's views:
+
+- The LEF abstract is the same file, byte for byte, so a top that placed the
+  grade needs no change.
+- The Liberty views hold the same pins and arcs. Their values agree within
+  0.75 ps at SS and 0.52 ps at TT. At FF they agree within 0.4 ps but for one
+  clock-to-output table of ``reg_rdata[16]``, whose largest entries lie up to
+  5.6 ps apart.
+- The mode SDC files keep every budget, but the port delays of vclk and
+  cfg_clk count from another register at the tree's mean arrival, which moved
+  by 0.1 ps.
+- The netlist holds the same cells, ten spare gates among them now connected.
+
+A top must take ECO 2's netlist, Liberty and SPEF views with its GDS. ``ID``
+reads 0xDE100307, and the software procedure for clean source switches
+(Source switches, above) applies to it.
+
