@@ -469,6 +469,33 @@ typical-only timing view and are estimates.
      - 0
      - SIGNOFF PASS, 30 checks; mutants 90% and 90% by the main testbench;
        figures equal release 1.2's
+   * - ``eco2-a``
+     - working checkout of 650dac2, with the endpoint record of 4678a26 run
+       again on the same layout (final DEF unchanged), 8 threads
+     - ECO 2 on the grade's final database to GDS: cones, spare map, binding,
+       held-wiring route, check, final; ``make eco2-checks`` and
+       ``make eco2-views`` (run eco2-checks-a)
+     - +34.4 (final report, 769 ps)
+     - 0
+     - +3.3
+     - 
+     - 0 (router markers 0)
+     - 10 spare gates connected, 0 cells changed; 23 nets rerouted, none let
+       go; the 61 changed endpoints' worst setup 67.0 ps before and 67.1 ps
+       after; every ECO 2 project check passes; mask report: only M2 to M7
+       and V1 to V6 differ
+   * - ``eco2-a-partial``
+     - working checkout of 650dac2, the eco2-a layout
+     - ``signoff run signoff/dei_top_g13_eco2.toml --only`` every layout,
+       logic and timing check but rtl, gatesim, drc and lvs
+     - +40.1
+     - 0
+     - +2.3
+     - 0
+     - 
+     - 19 checks pass; goals fail only on the two bench figures, which this
+       run did not measure; cells 0 added, removed, moved and resized; nets
+       rerouted 23 against 43; 83.19 mW; drop 1.64%
 
 Records:
 
@@ -507,6 +534,11 @@ Records:
   clusters (``flow/eco_picture.tcl``).
 - ``release-2.0.rst`` and ``signoff_excerpt_2.0.txt``: the sign-off runs of
   the release 2.0 commit and the verdict lines of its three release runs.
+- ``eco2.rst``: ECO 2 (release 2.1): the change, the cones, the gates per
+  bit, the binding, the nets rerouted, timing on the changed endpoints, the
+  frozen figures and the mask report.
+- ``eco2_spares.png``: ECO 2's used spares and the wires of its 23 nets, drawn
+  by ``flow/eco2_picture.tcl`` (``make eco2-picture``).
 - ``placement.png`` and ``placement_small.png``: the final placement coloured
   by unit, with the macros labelled by store, drawn by ``flow/unit_picture.py``
   (``make unit-picture``).
