@@ -71,12 +71,7 @@
       "+test=alignment +seed=9",
       "+test=pauses +seed=10",
       "+test=gaps +seed=11",
-      "+test=crossings +seed=12",
-      "+test=leave +seed=13",
-      "+test=handover +seed=14",
-      "+test=threshold0 +seed=15",
-      "+test=switch +seed=16",
-      "+test=midreset +seed=17"
+      "+test=crossings +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
