@@ -555,6 +555,15 @@ the two GDS files by XOR and passes only when metal and via layers from M1 and
 V1 up differ. ``make eco2-nets`` lists the nets that differ from the grade's
 layout.
 
+In ECO 2 (run ``eco2-a``, ``runs/eco2.rst``) the proof found 61 changed
+points, the recipe needed ten spare gates in clusters 9 and 10, and 23 nets
+changed their pins. The held-wiring route closed in its first round with no
+net let go and took 6 seconds, the mask report found only M2 to M7 and V1 to
+V6 changed, and every figure of the flow's final report equals the grade's.
+In a clean build (run ``build-2.1``) the stages from the patched RTL to the
+GDS took 8 minutes at 8 threads, 5.5 of them in the cones and spare-map
+proofs.
+
 What a partition brings
 -----------------------
 
