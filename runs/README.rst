@@ -496,6 +496,39 @@ typical-only timing view and are estimates.
      - 19 checks pass; goals fail only on the two bench figures, which this
        run did not measure; cells 0 added, removed, moved and resized; nets
        rerouted 23 against 43; 83.19 mW; drop 1.64%
+   * - ``tb-eco2-b``, ``cov-eco2-b``
+     - working checkout of a9dd498 with the final testbench patch
+     - ``signoff run signoff/dei_top_g13_eco2.toml --only design,bench`` and
+       ``--only coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: 12 runs, latency 18, line 994 cycles; lines 100%, branches
+       99.2%, mutants 30 of 30 and 20 of 20 (90% and 90% by the main
+       testbench alone)
+   * - ``build-2.1``
+     - clean clone of 6028612, empty build folder, 8 threads
+     - ``make gds eco1 g13 eco2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the four final DEFs byte for byte those of the working build: block
+       69a56052…cd6b9, ECO 1 1dbce041…5cf9, grade 50024297…c921 (all three
+       release 2.0's), ECO 2 51905f99…20bc; 32 minutes
+   * - ``signoff-eco2-a``
+     - working checkout of fe72d29, the eco2-a layout
+     - sign-off of ``dei_top_g13_eco2`` with ``--record``
+     - +40.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; 83.19 mW; drop 1.64%; nets rerouted 23,
+       cells changed 0; wrote ECO 2's rows in ``signoff.csv``; 47 minutes
 
 Records:
 
@@ -537,6 +570,8 @@ Records:
 - ``eco2.rst``: ECO 2 (release 2.1): the change, the cones, the gates per
   bit, the binding, the nets rerouted, timing on the changed endpoints, the
   frozen figures and the mask report.
+- ``release-2.1.rst`` and ``signoff_excerpt_2.1.txt``: the builds and sign-off
+  runs of release 2.1 and their verdict lines.
 - ``eco2_spares.png``: ECO 2's used spares and the wires of its 23 nets, drawn
   by ``flow/eco2_picture.tcl`` (``make eco2-picture``).
 - ``placement.png`` and ``placement_small.png``: the final placement coloured

@@ -47,3 +47,19 @@ dei_top_g13,setup_slack_ns,0.040068
 dei_top_g13,synth_cells,37177
 dei_top_g13,timed_endpoints,52790
 dei_top_g13,wire_length_um,311267
+dei_top_g13_eco2,bench_cycles,21247
+dei_top_g13_eco2,bench_latency_cycles,18
+dei_top_g13_eco2,bench_line_cycles,994
+dei_top_g13_eco2,cell_area_um2,7664.22
+dei_top_g13_eco2,core_area_um2,23437.9
+dei_top_g13_eco2,die_area_um2,24791.1
+dei_top_g13_eco2,excepted_endpoints,3236
+dei_top_g13_eco2,exceptions,10
+dei_top_g13_eco2,hold_slack_ns,0.002256
+dei_top_g13_eco2,max_delays_ns,0.769
+dei_top_g13_eco2,period_ns,0.769
+dei_top_g13_eco2,power_mw,83.1893
+dei_top_g13_eco2,setup_slack_ns,0.040069
+dei_top_g13_eco2,synth_cells,37711
+dei_top_g13_eco2,timed_endpoints,52790
+dei_top_g13_eco2,wire_length_um,311455

@@ -1,0 +1,37 @@
+Release 2.1
+===========
+
+Release 2.1 adds ECO 2 on the 1.3 GHz grade (``dei_top_g13_eco2``), a
+metal-only change made with the grade's spare cells (``runs/eco2.rst``). The
+block, ECO 1 and the grade are unchanged, and their final DEFs are release
+2.0's byte for byte.
+
+Builds and runs before the release commit
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checkout
+     - What
+     - Result
+   * - ``build-2.1``
+     - clean clone of 6028612, empty build folder, 8 threads
+     - ``make gds eco1 g13 eco2``, 32 minutes
+     - final DEFs: block 69a56052…cd6b9, ECO 1 1dbce041…5cf9, grade
+       50024297…c921, each release 2.0's; ECO 2 51905f99…20bc, the same as
+       the working build's
+   * - ``eco2-checks-a``
+     - working checkout of 650dac2, the eco2-a layout
+     - ``make eco2-checks``
+     - every check passes: reset simulation with ``field_cut`` held at 1 on
+       the RTL and the routed netlist, and its bad cases fail; 16 chains
+       shift; vclk skew 19.1 ps against 29.9 ps; SLVT 3.5%; drop
+       cross-check; equivalence 1,266 of 1,266; hold census 272 cells;
+       spares left pass the census; mask report only metal and vias; the
+       mask report's 12 tests
+   * - ``signoff-eco2-a``
+     - working checkout of fe72d29, the eco2-a layout
+     - ``signoff run signoff/dei_top_g13_eco2.toml --record``, 47 minutes
+     - SIGNOFF PASS, 29 checks (``signoff_excerpt_2.1.txt``)

@@ -10,7 +10,8 @@ pair to the scaler. It is implemented flat on ASAP7 at 1.1 GHz with nine
 256x64 macros (eight for the line stores, one for the motion history), as
 the first block taken through the production flow. Release 2.0 adds a
 1.3 GHz grade of the same function in the same slot, with spare cells for
-metal-only ECOs.
+metal-only ECOs, and release 2.1 changes the grade's function in metal alone
+with ten of them.
 
 ![Placement by unit](runs/placement_small.png)
 
@@ -50,6 +51,57 @@ of commit 73b9e0f) unless its row names another.
 Figures through the macros rest on their typical-only timing view and are
 estimates. The workload power is 74.40 mW, of which 6.23 mW is the clock
 network and 1.19 mW leakage (signoff-12).
+
+Release 2.1
+-----------
+
+Release 2.1 is ECO 2 on the 1.3 GHz grade: a field whose lines were cut or
+padded clears its source's film state at its walk (`since` 7, both locks 0,
+mode video), and `ID` reads version 3 (0xDE100307). The grade's base layers
+are held, so the change is made in metal and via layers alone with the
+grade's spare cells. The RTL, model and testbench patches are in `eco/eco2`,
+applied after ECO 1's; the stages run on the grade's routed database in
+`build/eco2` (`make eco2`), and the sign-off configuration is
+`signoff/dei_top_g13_eco2.toml`. The spare map, a recipe in spare types, is
+proven equal to the patched RTL's netlist at all 13,882 compare points before
+any pin moves, and needs ten spare gates. [runs/eco2.rst](runs/eco2.rst)
+records the change, the gates per bit, the binding, the nets and the mask
+report; [doc/flow.rst](doc/flow.rst) (Metal-only ECO) gives the procedure.
+
+![ECO 2's spares and new wires](runs/eco2_spares.png)
+
+The sign-off command gives SIGNOFF PASS on `dei_top_g13_eco2`, 29 checks, the
+record written (run `signoff-eco2-a`, working checkout of fe72d29 with the
+eco2-a layout). Every ECO 2 project check passes (`make eco2-checks`, run
+`eco2-checks-a`). A clean build of 6028612 (run `build-2.1`) rebuilt release
+1.1's layout, ECO 1's, the grade's and ECO 2's, each final DEF byte for byte
+the working layout's, release 1.1's, ECO 1's and the grade's also those of
+release 2.0. The release runs are recorded in
+[runs/release-2.1.rst](runs/release-2.1.rst).
+
+Figures from run `signoff-eco2-a` (the sign-off command) and `eco2-a` (layout,
+project checks, views) unless a row names another.
+
+| Target | Specification | ECO 2 | Run |
+|---|---|---|---|
+| vclk setup, SS, 5% OCV, extracted | 769 ps, slack >= 0 | +40.1 ps | signoff-eco2-a |
+| fclk and cfg_clk setup | slack >= 0 | +170.1 ps, +530.1 ps | eco2-a, final report |
+| Shift setup and hold | slack >= 0 | +251.7 ps setup at SS; hold as in function | signoff-eco2-a |
+| Hold, FF and SS | slack >= 0; FF at least 3 ps in the flow's report | +2.3 ps (FF), +16.0 ps (SS); 3.3 ps at FF in the flow's report | signoff-eco2-a; eco2-a |
+| Changed endpoints (61) | setup not below zero | worst 67.0 ps before, 67.1 ps after | eco2-a |
+| vclk skew | the grade's derived target | 19.1 ps against 29.9 ps | `make eco2-checks` |
+| Port budgets, port-register spread, longest `set_max_delay` | as locked, at most 769 ps | as locked; 769 ps | signoff-eco2-a |
+| Line-store read to window head | one cycle | +183.1 ps at SS, extracted | eco2-a, final report |
+| Latency; 1,920-pixel line | 18 cycles; at most 1,024 cycles | 18; 994 | bench, signoff-eco2-a |
+| `[frozen]` with base layers | cells added, removed, moved, resized 0; nets rerouted within 43 (23 with changed pins and 20 allowed, stated before the route) | 0, 0, 0, 0; 23, none let go | signoff-eco2-a |
+| Mask report | only metal and via layers change | M2 to M7 and V1 to V6 | `make eco2-checks` |
+| SLVT share | at most 35% | 3.5% | `make eco2-checks` |
+| Static drop per rail | at most 2.5% | 1.64% (11.5 mV) | signoff-eco2-a |
+| Workload power | at most 95 mW | 83.19 mW | signoff-eco2-a |
+| Function | bench, coverage, mutants on the RTL with both patches | 12 runs pass; lines 100%, branches 99.2%; mutants 30 of 30 and 20 of 20 | signoff-eco2-a |
+| Equivalence, routed netlist to the RTL with both patches | equivalent | 1,266 of 1,266 compare points | `make eco2-checks` |
+| `dei_top`, `dei_top_eco1`, `dei_top_g13` | release 2.0's figures exactly, final DEFs byte for byte | final DEFs byte for byte (69a56052…cd6b9, 1dbce041…5cf9, 50024297…c921) | build-2.1 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-eco2-a |
 
 Release 2.0
 -----------
@@ -102,7 +154,7 @@ another.
 | Spare clusters | every core point within about 25 um | 24 clusters, farthest point 22.7 um away | `make g13-checks` (spare census) |
 | Equivalence, routed netlist to patched RTL | equivalent | 1,266 of 1,266 compare points | `make g13-checks` |
 | `dei_top` and `dei_top_eco1` | release 1.2's figures exactly | same final DEFs byte for byte, and every sign-off figure equal to release 1.2's (+89.4 ps, +1.4 and +1.6 ps hold, 74.40 mW), SIGNOFF PASS on both | signoff-15, release-2.0, release-2.0-eco1 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-15 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-15 |
 
 Release 1.2
 -----------
@@ -152,6 +204,7 @@ How each release is built:
 
 | Release | Commit | Build |
 |---|---|---|
+| 2.1 | see [runs/release-2.1.rst](runs/release-2.1.rst) | `make signoff`: release 1.1's layout, ECO 1 on it, the grade, ECO 2 on the grade (`make eco2`); the sign-off command on all four configurations and the project checks of each. `make eco2-signoff` builds and judges ECO 2 alone |
 | 2.0 | 0251a40 | `make signoff`: release 1.1's layout, ECO 1 on it, then the grade (`make g13`); the sign-off command on all three configurations and the project checks of each. `make g13-signoff` builds and judges the grade alone |
 | 1.2 | 4a38247 | `make signoff`: release 1.1's layout, then ECO 1 on it (`make eco1`), then both sign-off configurations and the project checks |
 | 1.1 | 48c1722 | `make signoff` on a checkout of 48c1722 |
@@ -218,7 +271,9 @@ trees, routing, ECO stage, GDS; hand-off views with their checks
 ([doc/flow.rst](doc/flow.rst)); the hold recovery of release 1.1; ECO 1
 (release 1.2) with its patches, stages, sign-off configuration and checks; the
 1.3 GHz grade (release 2.0) with its constraints, settings, spare cells,
-sign-off configuration, checks and views; the project's checks; CI.
+sign-off configuration, checks and views; ECO 2 (release 2.1) with its
+patches, spare map, stages, sign-off configuration, checks, mask report and
+views; the project's checks; CI.
 
 Open, each with its row in [signoff/pending](signoff/pending):
 
@@ -232,8 +287,20 @@ closure; FF hold at sign-off keeps +2.3 ps, on a shift link into a spare
 flop; the flavour recovery stops at the correlation's bound, so it moved
 1,602 cells and cut standard-cell leakage at SS from 0.278 to 0.260 mW only;
 the spare census measures the free core, without the macros and their
-halos; no metal-only ECO has been made with the spares, so their use is
-described in [doc/flow.rst](doc/flow.rst) and not yet exercised.
+halos.
+
+Also open for ECO 2: the design review's rows DR-30 to DR-34 were worked
+through with the change and have had no independent review of the closure;
+FF hold at sign-off stays at the grade's +2.3 ps; the spare map is a recipe
+written by hand and proven, not found by a tool, so the next partition writes
+its own; the pin-access check before binding is a geometric test of M2
+tracks over each pin, not the router's own access analysis (it skipped 27
+spares, and the route then closed in its first round); the mask report
+compares polygons, not labels or cell names, so an identical cell moved onto
+another's place would pass it, which `[frozen]` base layers covers; the
+relock after a break takes `lock_threshold` regular fields only in 2:2,
+while 3:2 takes longer (doc/spec.rst, Cadence); the clean-switch procedure
+rests on software, as the integration notes state.
 
 Also open for ECO 1: the design review's rows DR-20 to DR-22 were worked
 through with the change and have had no independent review; the ECO's hold at
@@ -281,7 +348,11 @@ and mutants through the ECO's configuration, and the ECO cones step's tests;
 then it runs the grade's design, bench, coverage and mutants at 769 ps through
 its configuration, builds the grade through the clock tree with its placement,
 floorplan and spare census checks and their tests, and runs the tests of the
-flavour gain measurement.
+flavour gain measurement; then it builds ECO 2's patched sources, runs the
+sign-off command on their design and bench through ECO 2's configuration,
+and runs the mask report's tests. ECO 2's coverage and mutants run in its
+sign-off, and the tests of its reset simulation cases in `make eco2-checks`,
+both part of `make signoff`, to keep CI within its time.
 
 | Target | What it does |
 |---|---|
@@ -289,7 +360,7 @@ flavour gain measurement.
 | `make route`, `make final`, `make gds` | clock tree, routing, ECO, final layout and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make views-check`, `make test-views-check` | the views as an integrator reads them, and the same checks on bad copies |
-| `make signoff` | everything from a clean checkout to GDS, ECO 1 on it, then the sign-off command on both configurations and the project checks of each |
+| `make signoff` | everything from a clean checkout to GDS, ECO 1 on it, the grade and ECO 2 on the grade, then the sign-off command on all four configurations and the project checks of each |
 | `make eco1-src` | ECO 1's patches applied to a copy of `rtl/` and `tb/` in `build/eco1/src` |
 | `make eco1` | ECO 1 on the block's final database, to its GDS, in `build/eco1/flow` |
 | `make eco1-checks` | the project checks on the ECO layout, and `make eco1-nets`, the nets that differ from the block's layout |
@@ -299,6 +370,10 @@ flavour gain measurement.
 | `make g13-signoff` | the grade alone: its layout, the sign-off command on `signoff/dei_top_g13.toml` and `make g13-checks` |
 | `make g13-checks` | the project checks on the grade, the spare census among them, and the census's tests |
 | `make g13-place-check`, `make g13-views`, `make g13-pictures` | the grade's placement and floorplan checks and their tests, its hand-off views with their checks, and its pictures under `runs/` |
+| `make eco2-src`, `make eco2` | ECO 2's patches applied after ECO 1's in `build/eco2/src`, and ECO 2 on the grade's final database, to its GDS, in `build/eco2/flow` |
+| `make eco2-signoff`, `make eco2-checks` | ECO 2 alone: its layout, the sign-off command on `signoff/dei_top_g13_eco2.toml` and its project checks (reset with `field_cut` held, scan, clock report, drop, equivalence, hold census, spares left, mask report) with the tests of its reset cases and of the mask report |
+| `make eco2-nets`, `make eco2-views`, `make eco2-picture` | the nets that differ from the grade's layout, ECO 2's hand-off views with their checks, and `runs/eco2_spares.png` |
+| `make mask-report`, `make test-mask-report` | the XOR of two GDS files by layer (`MASK_START`, `MASK_GDS`), and its tests |
 | `make project-checks` | reset and scan simulations, clock report, correlation, stage margins, drop cross-check, equivalence of the routed netlist, hold census |
 | `make runs-picture`, `make unit-picture` | the pictures under `runs/` |
 
