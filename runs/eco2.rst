@@ -238,6 +238,34 @@ The picture shows the used spares (highlighted, clusters 10 at the top and 9
 at the bottom) and the wires of the 23 nets, with every other net's wires
 left out.
 
+Checks
+------
+
+``make eco2-checks`` (run ``eco2-checks-a``) passes every check it runs:
+
+- reset simulation on the RTL and the routed netlist with ``field_cut`` held
+  at 1 through the vclk reset and the bus at the ``ID`` address, and its two
+  bad RTL cases (force behind the reset gating, ``ID`` term from the address
+  alone) fail it;
+- scan simulation of all 16 chains, the 96 spare flops in them;
+- clock report: vclk skew 19.1 ps against the derived 29.9 ps, SLVT 3.5%;
+- drop cross-check, equivalence of the routed netlist to the RTL with both
+  patches (1,266 of 1,266 compare points), hold census (272 hold cells);
+- spare census of the spares left (``--left``: 10 gates in use), and the
+  mask report with its 12 tests.
+
+Stage margins are not run, because ECO 2 has no tree stage, and the
+correlation belongs to the grade's flow, whose global route ECO 2 does not
+repeat.
+
+The sign-off command's mutants check drew no mutant in the new logic, so
+the bench's author made 13 by hand (wrong select, each forced field dropped,
+``since`` 6, force on other sources, the override removed and others). The
+new tests catch all but one, the force placed behind the reset gating. That
+one cannot be seen at the ports, because ``field_cut`` clears at the first
+reset edge and the reset lasts at least 8 cycles. The reset simulation's
+held ``field_cut`` case is the check for it.
+
 What failed on the way
 ----------------------
 
@@ -256,3 +284,7 @@ What failed on the way
   the force behind the reset gating, because the force ended with the reset
   port while the synchronizer kept the reset for two more edges. It is now
   held four edges past the release, and the bad case fails.
+- The first testbench patch gave the five tests runs of their own, 17 in
+  all, and the design check allows 12. The tests now run after the film,
+  sources, edges and resets tests in those runs, each after both resets.
+
