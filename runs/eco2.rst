@@ -259,7 +259,7 @@ correlation belongs to the grade's flow, whose global route ECO 2 does not
 repeat.
 
 The sign-off command's mutants check drew no mutant in the new logic, so
-the bench's author made 13 by hand (wrong select, each forced field dropped,
+13 were written into copies of the RTL (wrong select, each forced field dropped,
 ``since`` 6, force on other sources, the override removed and others). The
 new tests catch all but one, the force placed behind the reset gating. That
 one cannot be seen at the ports, because ``field_cut`` clears at the first
