@@ -529,6 +529,24 @@ typical-only timing view and are estimates.
      - 0
      - SIGNOFF PASS, 29 checks; 83.19 mW; drop 1.64%; nets rerouted 23,
        cells changed 0; wrote ECO 2's rows in ``signoff.csv``; 47 minutes
+   * - ``checks-2.1``
+     - 08651bf, the build-2.1 checkout
+     - the project checks of ``make signoff`` on all four layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check passes but the correlation (58.4% block, 56.2% grade)
+   * - ``release-2.1-eco2``
+     - 08651bf, the build-2.1 checkout
+     - sign-off of ``dei_top_g13_eco2`` with ``--release``
+     - +40.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; mutants 90% and 90% by the main testbench
 
 Records:
 

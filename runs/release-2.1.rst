@@ -35,3 +35,31 @@ Builds and runs before the release commit
      - working checkout of fe72d29, the eco2-a layout
      - ``signoff run signoff/dei_top_g13_eco2.toml --record``, 47 minutes
      - SIGNOFF PASS, 29 checks (``signoff_excerpt_2.1.txt``)
+
+On the release commit
+---------------------
+
+The clean clone of ``build-2.1`` was checked out at the release commit
+08651bf, and ``make gds eco1 g13 eco2`` found nothing to redo: the final DEFs
+keep the sums above. The runs below used that checkout. The sign-off command
+ran one configuration at a time with the release bars, while the project
+checks ran beside it at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - ``checks-2.1``
+     - the project checks of ``make signoff`` on the four layouts:
+       ``make project-checks``, ``make eco1-checks``, ``make g13-checks`` and
+       ``make eco2-checks``
+     - every check passes but the listed correlation (58.4% on the block,
+       56.2% on the grade); the ECO 2 checks as in ``eco2-checks-a``, the
+       mask report only on M2 to M7 and V1 to V6
+   * - ``release-2.1-eco2``
+     - ``signoff run signoff/dei_top_g13_eco2.toml --release``, 38 minutes
+     - **SIGNOFF PASS**, 30 checks, record compared; mutants 90% and 90% by
+       the main testbench, with the five survivors of ``runs/mutants.rst``
+

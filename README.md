@@ -70,14 +70,17 @@ report; [doc/flow.rst](doc/flow.rst) (Metal-only ECO) gives the procedure.
 
 ![ECO 2's spares and new wires](runs/eco2_spares.png)
 
-The sign-off command gives SIGNOFF PASS on `dei_top_g13_eco2`, 29 checks, the
-record written (run `signoff-eco2-a`, working checkout of fe72d29 with the
-eco2-a layout). Every ECO 2 project check passes (`make eco2-checks`, run
-`eco2-checks-a`). A clean build of 6028612 (run `build-2.1`) rebuilt release
-1.1's layout, ECO 1's, the grade's and ECO 2's, each final DEF byte for byte
-the working layout's, release 1.1's, ECO 1's and the grade's also those of
-release 2.0. The release runs are recorded in
-[runs/release-2.1.rst](runs/release-2.1.rst).
+Release 2.1 is commit 08651bf. A clean build (run `build-2.1`) rebuilt
+release 1.1's layout, ECO 1's, the grade's and ECO 2's. Every final DEF is
+byte for byte the working layout's, and the first three are also release
+2.0's. Checked out at the release commit, make found nothing to redo. On that
+checkout the sign-off command with the release bars gives SIGNOFF PASS on
+`dei_top_g13_eco2`, 30 checks, with the record compared (run
+`release-2.1-eco2`). The project checks of `make signoff` pass on all four
+layouts, but the listed correlation miss (run `checks-2.1`). The first
+sign-off of ECO 2 (`signoff-eco2-a`, working checkout of fe72d29) gave
+SIGNOFF PASS with 29 checks and wrote its record.
+[runs/release-2.1.rst](runs/release-2.1.rst) records the runs.
 
 Figures from run `signoff-eco2-a` (the sign-off command) and `eco2-a` (layout,
 project checks, views) unless a row names another.
@@ -101,7 +104,7 @@ project checks, views) unless a row names another.
 | Function | bench, coverage, mutants on the RTL with both patches | 12 runs pass; lines 100%, branches 99.2%; mutants 30 of 30 and 20 of 20 | signoff-eco2-a |
 | Equivalence, routed netlist to the RTL with both patches | equivalent | 1,266 of 1,266 compare points | `make eco2-checks` |
 | `dei_top`, `dei_top_eco1`, `dei_top_g13` | release 2.0's figures exactly, final DEFs byte for byte | final DEFs byte for byte (69a56052…cd6b9, 1dbce041…5cf9, 50024297…c921) | build-2.1 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-eco2-a |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | release-2.1-eco2 |
 
 Release 2.0
 -----------
@@ -204,7 +207,7 @@ How each release is built:
 
 | Release | Commit | Build |
 |---|---|---|
-| 2.1 | see [runs/release-2.1.rst](runs/release-2.1.rst) | `make signoff`: release 1.1's layout, ECO 1 on it, the grade, ECO 2 on the grade (`make eco2`); the sign-off command on all four configurations and the project checks of each. `make eco2-signoff` builds and judges ECO 2 alone |
+| 2.1 | 08651bf | `make signoff`: release 1.1's layout, ECO 1 on it, the grade, ECO 2 on the grade (`make eco2`); the sign-off command on all four configurations and the project checks of each. `make eco2-signoff` builds and judges ECO 2 alone |
 | 2.0 | 0251a40 | `make signoff`: release 1.1's layout, ECO 1 on it, then the grade (`make g13`); the sign-off command on all three configurations and the project checks of each. `make g13-signoff` builds and judges the grade alone |
 | 1.2 | 4a38247 | `make signoff`: release 1.1's layout, then ECO 1 on it (`make eco1`), then both sign-off configurations and the project checks |
 | 1.1 | 48c1722 | `make signoff` on a checkout of 48c1722 |
