@@ -55,7 +55,7 @@ network and 1.19 mW leakage (signoff-12).
 Release 2.1
 -----------
 
-Release 2.1 is ECO 2 on the 1.3 GHz grade: a field whose lines were cut or
+Release 2.1 adds ECO 2 on the 1.3 GHz grade: a field whose lines were cut or
 padded clears its source's film state at its walk (`since` 7, both locks 0,
 mode video), and `ID` reads version 3 (0xDE100307). The grade's base layers
 are held, so the change is made in metal and via layers alone with the
