@@ -547,6 +547,15 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 30 checks; mutants 90% and 90% by the main testbench
+   * - ``release-2.1-g13``
+     - 08651bf, the build-2.1 checkout
+     - sign-off of ``dei_top_g13`` with ``--release``
+     - +40.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; figures equal release 2.0's
 
 Records:
 

@@ -62,4 +62,9 @@ checks ran beside it at 4 threads.
      - ``signoff run signoff/dei_top_g13_eco2.toml --release``, 38 minutes
      - **SIGNOFF PASS**, 30 checks, record compared; mutants 90% and 90% by
        the main testbench, with the five survivors of ``runs/mutants.rst``
+   * - ``release-2.1-g13``
+     - ``signoff run signoff/dei_top_g13.toml --release``, 44 minutes
+     - **SIGNOFF PASS**, 30 checks, record compared; every figure equals
+       release 2.0's (setup +40.1 ps, hold +2.26 ps, 83.189 mW, 37,177
+       synthesized cells); mutants 90% and 90% by the main testbench
 
