@@ -565,6 +565,15 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 29 checks; figures equal release 2.0's
+   * - ``release-2.1-eco1``
+     - 08651bf, the build-2.1 checkout
+     - sign-off of ``dei_top_eco1`` with ``--release``
+     - +89.4
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; figures equal release 2.0's
 
 Records:
 

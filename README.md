@@ -78,7 +78,8 @@ checkout the sign-off command with the release bars gives SIGNOFF PASS on
 `dei_top_g13_eco2`, 30 checks, with the record compared (run
 `release-2.1-eco2`), and on the grade, 30 checks, with every figure equal to
 release 2.0's (run `release-2.1-g13`), and on the block, 29 checks, with
-release 2.0's figures (run `release-2.1`). The project checks of `make signoff` pass on all four
+release 2.0's figures (run `release-2.1`), and on ECO 1, 30 checks, with
+release 2.0's figures (run `release-2.1-eco1`). The project checks of `make signoff` pass on all four
 layouts, but the listed correlation miss (run `checks-2.1`). The first
 sign-off of ECO 2 (`signoff-eco2-a`, working checkout of fe72d29) gave
 SIGNOFF PASS with 29 checks and wrote its record.
@@ -105,7 +106,7 @@ project checks, views) unless a row names another.
 | Workload power | at most 95 mW | 83.19 mW | signoff-eco2-a |
 | Function | bench, coverage, mutants on the RTL with both patches | 12 runs pass; lines 100%, branches 99.2%; mutants 30 of 30 and 20 of 20 | signoff-eco2-a |
 | Equivalence, routed netlist to the RTL with both patches | equivalent | 1,266 of 1,266 compare points | `make eco2-checks` |
-| `dei_top`, `dei_top_eco1`, `dei_top_g13` | release 2.0's figures exactly, final DEFs byte for byte | final DEFs byte for byte (69a56052…cd6b9, 1dbce041…5cf9, 50024297…c921); the release runs of the grade and the block give release 2.0's figures (+40.1 ps, +2.26 ps, 83.19 mW; +89.4 ps, +1.35 ps, 74.40 mW) | build-2.1, release-2.1-g13, release-2.1 |
+| `dei_top`, `dei_top_eco1`, `dei_top_g13` | release 2.0's figures exactly, final DEFs byte for byte | final DEFs byte for byte (69a56052…cd6b9, 1dbce041…5cf9, 50024297…c921); the release runs of the grade, the block and ECO 1 give SIGNOFF PASS with release 2.0's figures (+40.1 ps, +2.26 ps, 83.19 mW; +89.4 ps, +1.35 ps, 74.40 mW; +89.4 ps, +1.64 ps, 74.40 mW) | build-2.1, release-2.1-g13, release-2.1, release-2.1-eco1 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | release-2.1-eco2 |
 
 Release 2.0
