@@ -306,7 +306,10 @@ compares polygons, not labels or cell names, so an identical cell moved onto
 another's place would pass it, which `[frozen]` base layers covers; the
 relock after a break takes `lock_threshold` regular fields only in 2:2,
 while 3:2 takes longer (doc/spec.rst, Cadence); the clean-switch procedure
-rests on software, as the integration notes state.
+rests on software, as the integration notes state; `make signoff` was not
+run as one command on the release commit, since it takes about four hours,
+but its four sign-offs (with the release bars) and its project checks ran on
+one clean checkout of it ([runs/release-2.1.rst](runs/release-2.1.rst)).
 
 Also open for ECO 1: the design review's rows DR-20 to DR-22 were worked
 through with the change and have had no independent review; the ECO's hold at
