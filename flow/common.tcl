@@ -30,7 +30,7 @@ proc macros_of_store {store} {
   foreach {name pattern count} $::macro_stores { if {$name eq $store} break }
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::macro_master && [string match $pattern [$inst getName]]} {
+    if {[[$inst getMaster] getName] in $::macro_master && [string match $pattern [$inst getName]]} {
       lappend found $inst
     }
   }

@@ -77,11 +77,13 @@ foreach net {VDD VSS} {
 close $toml
 
 # POWER
-# A uniform activity stands in for the workload here, and each macro draws its 2.5 mW.
+# A uniform activity stands in for the workload here, and each macro draws the power that the
+# settings give its master.
 set_power_activity -global -activity $ir_activity
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power
+  set master [[$inst getMaster] getName]
+  if {$master in $macro_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
   }
 }
 report_power

@@ -15,19 +15,19 @@ proc port_names {patterns} {
   return $names
 }
 
-set core [$block getCoreArea]
-set row_west [expr {[$core xMin] / double($dbu)}]
-set south_east 0
-set north_east 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} { set south_east [expr {max($south_east, [$box xMax] / double($dbu))}] }
-  if {[$box yMax] == [$core yMax]} { set north_east [expr {max($north_east, [$box xMax] / double($dbu))}] }
-}
-if {!$south_east || !$north_east} { error "the macro rows are not at the core edges" }
-
 if {![info exists ::env(PINS_FROM)] || $::env(PINS_FROM) eq ""} {
+  set core [$block getCoreArea]
+  set row_west [expr {[$core xMin] / double($dbu)}]
+  set south_east 0
+  set north_east 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin]} { set south_east [expr {max($south_east, [$box xMax] / double($dbu))}] }
+    if {[$box yMax] == [$core yMax]} { set north_east [expr {max($north_east, [$box xMax] / double($dbu))}] }
+  }
+  if {!$south_east || !$north_east} { error "the macro rows are not at the core edges" }
+
   set_io_pin_constraint -region left:* -pin_names [port_names {dma_* reg_* scan_* vclk vclk_rst_n cfg_clk cfg_rst_n}]
   set_io_pin_constraint -region right:* -pin_names [port_names {scl_*}]
   set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $row_west $south_east] -pin_names [port_names {pt_in_* fclk}]

@@ -6,7 +6,7 @@
 set core_width 175.014
 set core_height 133.920
 set die_margin 2.16                ;# core to die, eight rows
-set macro_master fakeram_256x64
+set macro_master fakeram_256x64    ;# masters of the macros, one or more
 set macro_channel 14.0             ;# pin channel between the two macros of a pair
 # Instance name patterns of the three stores, with the number of macros each must hold
 set macro_stores {
@@ -55,7 +55,7 @@ set grid_straps {
 set bump_pitch 50.0                ;# um, between bumps of one rail
 set bump_size 16.0                 ;# um, side of a bump pad on M9
 set ir_activity 0.2                ;# transitions a vclk cycle, in place of the workload
-set macro_power 0.0025             ;# W per macro
+set macro_power {fakeram_256x64 0.0025}   ;# W per macro of each master
 set supply_voltage 0.7             ;# V at the typical corner
 set top_metal_resistance 0.01      ;# kohm per um at the least width, for M8 and M9
 

@@ -31,9 +31,13 @@ foreach flavour $flavours {
   }
 }
 
-# The macro has a typical view only, and goes last because the first file sets the units.
-set macro_lib $platform/lib/NLDM/fakeram_256x64.lib
-set macro_lef $platform/lef/fakeram_256x64.lef
+# The macros have a typical view only, and go last because the first file sets the units.
+set macro_lib {}
+set macro_lef {}
+foreach macro $::env(MACROS) {
+  lappend macro_lib $platform/lib/NLDM/$macro.lib
+  lappend macro_lef $platform/lef/$macro.lef
+}
 set libs_file $out/libs.tcl
 file delete $libs_file
 set file [open $libs_file w]

@@ -53,7 +53,7 @@ def group_of(name):
 
 # STORES
 settings_text = open(settings).read()  # noqa: F821
-macro_master = re.search(r"set macro_master (\S+)", settings_text).group(1)
+macro_masters = re.search(r"set macro_master (\{[^}]*\}|\S+)", settings_text).group(1).strip("{}").split()
 store_words = re.search(r"set macro_stores \{(.*?)\n\}", settings_text, re.S).group(1).split()
 stores = [(store_words[i], store_words[i + 1].strip("{}")) for i in range(0, len(store_words), 3)]
 
@@ -137,11 +137,11 @@ for name in pending:
 # MACROS
 macros = []
 for name, (master, box, group) in cells.items():
-    if master == macro_master:
+    if master in macro_masters:
         store = next(store for store, pattern in stores if fnmatch.fnmatchcase(name, pattern))
         macros.append((box, group, STORE_LABELS[store]))
 colours = {**UNIT_COLOURS, **NEUTRAL_COLOURS}
-counts = Counter(cell[2] for cell in cells.values() if cell[0] != macro_master)
+counts = Counter(cell[2] for cell in cells.values() if cell[0] not in macro_masters)
 groups = [group for group in colours if counts[group]]
 for group in groups:
     print(f"{group:16s} {counts[group]:6d} cells")
@@ -177,7 +177,7 @@ def draw(path, width):
     # Cells are drawn without antialiasing. With it the rows blur into stripes and the file is
     # about four times larger.
     for master, box, group in cells.values():
-        if master != macro_master:
+        if master not in macro_masters:
             painter.fillRect(rect(box), pya.QColor(colours[group]))
     painter.setRenderHint(pya.QPainter.Antialiasing)
 

@@ -34,7 +34,8 @@ dict for {name count} $counts {
     fail "$count instances of $name, which no Liberty of the kit or macro holds"
   }
 }
-set macros [expr {[dict exists $counts $macro_master] ? [dict get $counts $macro_master] : 0}]
+set macros 0
+foreach master $macro_master { if {[dict exists $counts $master]} { incr macros [dict get $counts $master] } }
 set instances [tcl::mathop::+ {*}[dict values $counts]]
 puts "linked $instances instances of [dict size $counts] cells, $macros of them $macro_master"
 

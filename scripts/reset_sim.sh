@@ -34,7 +34,7 @@ for file in "${design[@]}"; do
 done
 
 defines+=(${RESET_DEFINES:-})
-timeout 600 $RUN_SIM reset_tb -f "$work/cells/cells.f" "${design[@]}" models/fakeram_256x64.sv \
+timeout 600 $RUN_SIM reset_tb -f "$work/cells/cells.f" "${design[@]}" models/fakeram_*.sv \
   "${defines[@]}" tests/reset_tb.sv > "$log" 2>&1
 status=$?
 

@@ -22,7 +22,7 @@ grep -E "^chain|Error" "$work/chains.log"
   fail "the chains of $database could not be traced (exit $status), see $work/chains.log"
 
 # SHIFT
-timeout 900 $RUN_SIM scan_tb -f "$work/cells/cells.f" "$work/netlist.v" models/fakeram_256x64.sv \
+timeout 900 $RUN_SIM scan_tb -f "$work/cells/cells.f" "$work/netlist.v" models/fakeram_*.sv \
   +incdir+"$work" tests/scan_tb.sv > "$work/shift.log" 2>&1
 status=$?
 grep -E "ERROR" "$work/shift.log" | head -8
