@@ -20,6 +20,9 @@ export SDC_FILE := $(SDC_DIR)/flow.sdc
 # Settings of a grade, read after the block's by every stage and script that reads those
 GRADE_SETTINGS ?=
 export GRADE_SETTINGS
+# Macro masters of the configuration, whose views follow the cells'
+MACROS ?= fakeram_256x64
+export MACROS
 # The first clock's period in ps, from the design description, gives the stage margins.
 VCLK_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' $(DESIGN))
 export VCLK_PERIOD_PS
@@ -59,7 +62,7 @@ empty :=
 space := $(empty) $(empty)
 VT_LIBRARIES = $(foreach flavour,RVT LVT SLVT,$(flavour)=$(subst $(space),$(comma),$(strip \
                  $(foreach family,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*)))))
-$(eval $(call inputs,setup,flow/setup.tcl scripts/vt_gain.py,$(FLAVOURS) $(FLOW_HOME) $(VCLK_PERIOD_PS)))
+$(eval $(call inputs,setup,flow/setup.tcl scripts/vt_gain.py,$(FLAVOURS) $(FLOW_HOME) $(VCLK_PERIOD_PS) $(MACROS)))
 setup: $(SETUP_DIR)/cells.tcl
 $(SETUP_DIR)/cells.tcl: $(FLOW_DIR)/setup.inputs
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
@@ -84,11 +87,13 @@ $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/synth.inputs
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before it and writes its own database and DEF.
-# $(call stage,NAME,PREVIOUS OUTPUT AND OTHER INPUTS,WORDS)
+# $(call stage,NAME,PREVIOUS OUTPUT AND OTHER INPUTS,WORDS). A configuration may give a stage a
+# script of its own in STAGE_SCRIPT_NAME.
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
 define stage
-$(eval $(call inputs,$(1),flow/$(1).tcl $(FLOW_COMMON) $(2),$(3) $(ESTIMATE_MODEL)))
+$(eval $(call inputs,$(1),$(call stage_script,$(1)) $(FLOW_COMMON) $(2),$(3) $(ESTIMATE_MODEL)))
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
-	NETLIST=$(FLOW_DIR)/synth/synth.v $(RUN_PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	NETLIST=$(FLOW_DIR)/synth/synth.v $(RUN_PNR) $(call stage_script,$(1)) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
 $(eval $(call stage,floorplan,$(FLOW_DIR)/synth/synth.v))
@@ -554,3 +559,45 @@ eco2-signoff: eco2
 	signoff run signoff/dei_top_g13_eco2.toml -j $(THREADS) --out $(ECO2_SIGNOFF_OUT); status=$$?; \
 	$(MAKE) eco2-checks || status=1; \
 	exit $$status
+
+# THE DERIVATIVE WITH 256x128 LINE STORES
+# A new layout of ECO 2's function at 909 ps in release 1.1's slot, with the line stores on
+# 256x128 macros by the derivative's own RTL patch, and spare cells. It runs the block's stages in
+# a folder of its own on the patched sources, with the block's constraints and its own settings and
+# floorplan script.
+M128_DIR := $(abspath build/m128)
+M128_PATCHES = $(ECO1_PATCHES) $(ECO2_PATCHES) $(sort $(wildcard grades/m128/*.patch))
+.PHONY: m128-src
+m128-src: $(M128_DIR)/src/patched
+$(M128_DIR)/src/patched: $(M128_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for patch in $(M128_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+M128_RTL = $(filter-out models/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' grades/m128/design.json))
+M128_MAKE = $(MAKE) SPARES=1 FLOW_DIR=$(M128_DIR)/flow DESIGN=grades/m128/design.json RTL_FILES="$(M128_RTL)" \
+            GRADE_SETTINGS=grades/m128/settings.tcl MACROS="fakeram_256x128 fakeram_256x64" \
+            STAGE_SCRIPT_floorplan=grades/m128/floorplan.tcl CHECKS_DIR=$(M128_DIR)/checks \
+            PINS_FROM=$(abspath $(FLOW_DIR))/final.def
+.PHONY: m128 m128-synth m128-floorplan m128-place m128-route
+m128-synth: m128-src
+	$(M128_MAKE) synth
+m128-floorplan: m128-src $(FLOW_DIR)/final.odb
+	$(M128_MAKE) floorplan
+m128-place: m128-src $(FLOW_DIR)/final.odb
+	$(M128_MAKE) place
+m128-route: m128-src $(FLOW_DIR)/final.odb
+	$(M128_MAKE) route
+m128: m128-src $(FLOW_DIR)/final.odb
+	$(M128_MAKE) gds
+	@cat $(M128_DIR)/flow/final_report.txt
+
+# The derivative's line store against the released one, driven side by side, and the same bench
+# on bad stores made from it
+.PHONY: m128-store-sim test-m128-store-sim
+m128-store-sim: m128-src
+	CHECKS_DIR=$(CHECKS_DIR) RUN_SIM="$(RUN_SIM)" M128_DIR=$(M128_DIR) scripts/store_sim.sh
+test-m128-store-sim: m128-src
+	CHECKS_DIR=$(CHECKS_DIR) RUN_SIM="$(RUN_SIM)" M128_DIR=$(M128_DIR) tests/check_store_sim.sh
