@@ -4,6 +4,24 @@ load_stage scan_stitch
 
 # PORT BUFFERS AND REPAIR
 buffer_ports
+
+# Where the settings ask for it, an output's buffer stands beside the register that drives it
+# rather than at a pin over a macro, and the legalizer then finds it a site.
+foreach pattern $output_buffers_at_register {
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$term getName]]} continue
+    set buffer ""
+    foreach iterm [[$term getNet] getITerms] { if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] } }
+    set register ""
+    if {$buffer ne ""} {
+      foreach iterm [[[$buffer findITerm A] getNet] getITerms] { if {[$iterm isOutputSignal]} { set register [$iterm getInst] } }
+    }
+    if {$register eq ""} { error "no buffer and register behind output [$term getName]" }
+    set box [$register getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
 repair_design
 if {$place_setup_repair} { repair_setup $setup_margin(place) }

@@ -5,6 +5,7 @@ proc design_area {} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set cells 0
+  set macros 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -13,13 +14,14 @@ proc design_area {} {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+      incr macros
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells
     }
   }
   set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-  return [list $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  return [list $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}] $macros]
 }
 
 # Worst and total negative slack of the paths captured by each clock, in one scene, the count of
@@ -61,9 +63,9 @@ proc flavour_shares {} {
 
 proc write_stage_report {stage margin {extra {}}} {
   set file [open $::flow_dir/${stage}_report.txt w]
-  lassign [design_area] cells cell_area macro_area utilization
-  puts $file [format "instances %d cells and 9 macros, cell area %.1f um2, utilization %.1f%%" \
-    $cells $cell_area $utilization]
+  lassign [design_area] cells cell_area macro_area utilization macros
+  puts $file [format "instances %d cells and %d macros, cell area %.1f um2, utilization %.1f%%" \
+    $cells $macros $cell_area $utilization]
   puts $file "threshold voltages: [flavour_shares]"
   puts $file "\nsetup at the slow corner, margin $margin ps"
   puts $file [format "%-8s %10s %12s %10s %14s" clock wns_ps tns_ps failing below_margin]

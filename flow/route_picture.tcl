@@ -1,7 +1,7 @@
 source $::env(SETUP_DIR)/libs.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
+foreach lef $macro_lef { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 # Macros, cells and signal routing: the supply mesh would cover them, so this session drops it.

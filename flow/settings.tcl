@@ -61,6 +61,7 @@ set top_metal_resistance 0.01      ;# kohm per um at the least width, for M8 and
 
 # PLACEMENT
 set place_density 0.62
+set output_buffers_at_register {}  ;# outputs whose buffers stand beside their registers
 
 # CLOCK TREE AND REPAIR
 set clock_root_buffer BUFx24_ASAP7_75t_L

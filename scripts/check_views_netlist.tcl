@@ -21,7 +21,7 @@ if {$defined ne {dei_top}} {
 # KIT AND MACRO ONLY
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
+foreach lef $macro_lef { read_lef $lef }
 foreach lib $lib_typical { read_liberty $lib }
 read_verilog $netlist
 link_design dei_top

@@ -5,7 +5,7 @@ suppress_message STA 1212
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
+foreach lef $macro_lef { read_lef $lef }
 set libs [set lib_$ir_corner]
 foreach lib $libs { read_liberty $lib }
 read_def $::env(IR_DEF)
