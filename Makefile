@@ -272,10 +272,12 @@ runs-picture: $(FLOW_DIR)/final.odb flow/route_picture.tcl
 	@test -s $(RUNS_PICTURE)
 
 # The floorplan by unit, committed under runs/ for the README.
-unit-picture: $(FLOW_DIR)/final.odb flow/unit_picture.py flow/settings.tcl
+UNIT_SETTINGS ?= flow/settings.tcl
+UNIT_PICTURE ?= runs/placement
+unit-picture: $(FLOW_DIR)/final.odb flow/unit_picture.py $(UNIT_SETTINGS)
 	lefs=$$(echo 'source $(SETUP_DIR)/libs.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lef]' | tclsh); \
-	QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=$(FLOW_DIR)/final.def -rd "lefs=$$lefs" -rd settings=flow/settings.tcl \
-	  -rd output=runs/placement.png -rd small_output=runs/placement_small.png \
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=$(FLOW_DIR)/final.def -rd "lefs=$$lefs" -rd settings=$(UNIT_SETTINGS) \
+	  -rd output=$(UNIT_PICTURE).png -rd small_output=$(UNIT_PICTURE)_small.png \
 	  -r flow/unit_picture.py > $(FLOW_DIR)/unit_picture.log 2>&1 || { tail $(FLOW_DIR)/unit_picture.log; exit 1; }
 	@tail -3 $(FLOW_DIR)/unit_picture.log
 
@@ -579,7 +581,8 @@ $(M128_DIR)/src/patched: $(M128_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 M128_RTL = $(filter-out models/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' grades/m128/design.json))
 M128_MAKE = $(MAKE) SPARES=1 FLOW_DIR=$(M128_DIR)/flow DESIGN=grades/m128/design.json RTL_FILES="$(M128_RTL)" \
             GRADE_SETTINGS=grades/m128/settings.tcl MACROS="fakeram_256x128 fakeram_256x64" \
-            STAGE_SCRIPT_floorplan=grades/m128/floorplan.tcl CHECKS_DIR=$(M128_DIR)/checks \
+            STAGE_SCRIPT_floorplan=grades/m128/floorplan.tcl STAGE_SCRIPT_global_place=grades/m128/global_place.tcl \
+            CHECKS_DIR=$(M128_DIR)/checks \
             PINS_FROM=$(abspath $(FLOW_DIR))/final.def
 .PHONY: m128 m128-synth m128-floorplan m128-place m128-route
 m128-synth: m128-src
@@ -601,3 +604,28 @@ m128-store-sim: m128-src
 	CHECKS_DIR=$(CHECKS_DIR) RUN_SIM="$(RUN_SIM)" M128_DIR=$(M128_DIR) scripts/store_sim.sh
 test-m128-store-sim: m128-src
 	CHECKS_DIR=$(CHECKS_DIR) RUN_SIM="$(RUN_SIM)" M128_DIR=$(M128_DIR) tests/check_store_sim.sh
+
+# The derivative's placement against its constraints, and its floorplan with the slot's and the
+# single row's rules
+.PHONY: m128-place-check
+m128-place-check: m128-src $(FLOW_DIR)/final.odb
+	$(M128_MAKE) place-check
+	$(M128_MAKE) test-checks
+	$(M128_MAKE) test-spare-census SPARE_DEF=$(M128_DIR)/flow/place.def NO_SPARES_DEF=$(abspath $(FLOW_DIR))/scan_stitch.def
+
+# One net's load and worst transition at the slow corner, on the layout and extracted parasitics
+# of a sign-off run (NET_RUN, its output folder), against the limits in the kit's Liberty
+NET ?=
+NET_RUN ?=
+.PHONY: net-report eco2-keep-report
+net-report: $(SETUP_DIR)/cells.tcl
+	@test -n "$(NET)" -a -n "$(NET_RUN)" || { echo "NET and NET_RUN must be set"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	NET=$(NET) NET_DEF=$(NET_RUN)/layout/final.def NET_SDC=$(NET_RUN)/timing/func/SS/effective.sdc \
+	  NET_SPEF=$(NET_RUN)/parasitics/SS.spef $(RUN_PNR) scripts/net_report.tcl > $(CHECKS_DIR)/net_report.log 2>&1 \
+	  || { tail -3 $(CHECKS_DIR)/net_report.log; exit 1; }
+	@tail -1 $(CHECKS_DIR)/net_report.log
+
+# ECO 2's shared reset-gating net, on the layout of ECO 2's sign-off run
+eco2-keep-report: eco2-src
+	$(ECO2_MAKE) net-report NET=eco2_keep NET_RUN=$(abspath $(ECO2_SIGNOFF_OUT))

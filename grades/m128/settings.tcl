@@ -39,3 +39,8 @@ set spare_cells_of_cluster {
   tiehi TIEHIx1_ASAP7_75t_R   1
   tielo TIELOx1_ASAP7_75t_R   1
 }
+
+# PLACEMENT
+# Pass-through stage two stands under its pins in the band's north side, and so do its output
+# buffers.
+set output_buffers_at_register {pt_out_data*}
