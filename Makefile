@@ -208,20 +208,21 @@ $(FLOW_DIR)/ir_drop_report.txt: $(FLOW_DIR)/final.odb flow/ir_drop.tcl $(FLOW_CO
 	$(RUN_PNR) flow/ir_drop.tcl > $(FLOW_DIR)/ir_drop.log 2>&1 || { tail -20 $(FLOW_DIR)/ir_drop.log; exit 1; }
 
 # SIGN-OFF
-# The block's layout is rebuilt as far as the GDS, ECO 1 is made on it, the grade is built and
-# ECO 2 is made on the grade. The sign-off command judges each configuration, and the project's own
-# checks follow, whatever the verdicts.
+# The block's layout is rebuilt as far as the GDS, ECO 1 is made on it, the grade is built, ECO 2
+# is made on the grade and the derivative is built. The sign-off command judges each configuration,
+# and the project's own checks follow, whatever the verdicts.
 PROJECT_CHECKS ?=
 SIGNOFF_OUT ?= build/signoff/dei_top
 ECO1_SIGNOFF_OUT ?= build/signoff/dei_top_eco1
 G13_SIGNOFF_OUT ?= build/signoff/dei_top_g13
-signoff: gds eco1 g13 eco2
+signoff: gds eco1 g13 eco2 m128
 	signoff run signoff/dei_top.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	signoff run signoff/dei_top_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) g13-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) m128-signoff || status=1; \
 	exit $$status
 
 # The grade alone: its layout, the sign-off command on its configuration and its project checks.
@@ -629,3 +630,43 @@ net-report: $(SETUP_DIR)/cells.tcl
 # ECO 2's shared reset-gating net, on the layout of ECO 2's sign-off run
 eco2-keep-report: eco2-src
 	$(ECO2_MAKE) net-report NET=eco2_keep NET_RUN=$(abspath $(ECO2_SIGNOFF_OUT))
+
+# THE DERIVATIVE: CHECKS, VIEWS, PICTURES AND SIGN-OFF
+# The block's project checks on the derivative. The hold census goes first, since the clock report
+# takes its skew target from it.
+M128_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final correlation stage-margins spare-census utilization test-utilization
+.PHONY: m128-checks m128-views m128-pictures m128-signoff
+m128-checks: m128
+	@status=0; for check in $(M128_CHECKS); do \
+	  $(M128_MAKE) $$check RESET_NETLIST=$(M128_DIR)/flow/final.v IR_CONFIG=signoff/dei_top_m128.toml SKEW_FROM_CENSUS=1 || status=1; \
+	done; \
+	$(M128_MAKE) test-spare-census NO_SPARES_DEF=$(abspath $(FLOW_DIR))/final.def || status=1; \
+	$(MAKE) test-m128-store-sim || status=1; \
+	$(MAKE) m128-store-sim || status=1; \
+	exit $$status
+
+m128-views: m128
+	$(M128_MAKE) views views-check VIEWS_CHECK_DIR=$(M128_DIR)/views-check
+
+# The routed layout and the placement by unit, committed under runs/
+m128-pictures: m128
+	$(M128_MAKE) runs-picture RUNS_PICTURE=runs/m128_final.png
+	$(M128_MAKE) unit-picture UNIT_SETTINGS=grades/m128/settings.tcl UNIT_PICTURE=runs/m128_placement
+
+# The derivative alone: its layout, the sign-off command on its configuration and its project
+# checks. The frozen slot is compared with release 1.1's final layout, which is built first.
+M128_SIGNOFF_OUT ?= build/signoff/dei_top_m128
+m128-signoff: gds m128
+	signoff run signoff/dei_top_m128.toml -j $(THREADS) --out $(M128_SIGNOFF_OUT); status=$$?; \
+	$(MAKE) m128-checks || status=1; \
+	exit $$status
+
+# Utilization of the core and of the placeable area outside the pin channels, on the final layout,
+# and the report's tests on bad layouts made from it
+.PHONY: utilization test-utilization
+utilization: $(FLOW_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/utilization.py $(FLOW_DIR)/final.def --margin 2.16 --channel 10 --report $(CHECKS_DIR)/utilization.txt \
+	  $$(for lef in $(LAYOUT_LEFS); do echo --lef $$lef; done)
+test-utilization: $(FLOW_DIR)/final.odb
+	CHECKS_DIR=$(CHECKS_DIR) tests/check_utilization.sh $(FLOW_DIR)/final.def $(LAYOUT_LEFS)
