@@ -9,7 +9,9 @@ Bench runs are named by their plusargs (``test=NAME``). Rows DR-23 to DR-29
 are the findings of the review of the 1.3 GHz grade's plan and limits, each
 closed by a run of the grade named in the row. Rows DR-30 to DR-34 are the
 findings of the review of ECO 2's plan (the metal-only change on the grade),
-each closed by the test or run named in the row. Rows DR-20 to DR-22
+each closed by the test or run named in the row. Rows DR-35 to DR-37 are the
+findings of the review of the derivative's plan (the line stores on 256x128
+macros), each closed by the check or run named in the row. Rows DR-20 to DR-22
 cover ECO 1 (``film_disable``, version 2). They were worked through with the
 change and have had no independent review. Their multiview test is part of
 ECO 1's testbench patch and runs after the film test, with both resets
@@ -328,3 +330,34 @@ design was left alone.
        routed netlist, which fails both bad cases (``make eco2-checks``), and
        ``test=resets``, its mid-traffic reset part with a read in the first
        cycle after each reset
+   * - DR-35
+     - A line-store macro flush with the west edge from 49.92 to 133.92 um
+       hides about 245 of release 1.1's ``dma_``, ``reg_`` and ``scan_``
+       pins, which lie in the clear span between its two macro rows, so each
+       needs a via at the edge and up to 42 um of wire over the macro.
+     - serious
+     - The 42 um history macro opens the row at the west edge, pins east, so
+       the west edge stays clear from the core's foot to 91.92 um. The input
+       register sits under it.
+     - The floorplan check on the derivative (clear west span, every west
+       pin in it, orientations and channels, no wire of a west pin over a
+       macro), which fails each of its bad floorplans
+       (``make m128-place-check``), and the routed layout of run m128-a
+   * - DR-36
+     - The area budget was compared against a 60 um band that release 1.1
+       never had. Its band was 49.92 um deep, as the derivative's, and the
+       loss is band length.
+     - minor
+     - Budget restated: placeable area outside the pin channels falls from
+       about 14,765 to 14,180 um2.
+     - ``make utilization`` on run m128-a, and the global route's congestion
+       map of the band
+   * - DR-37
+     - The cell count and utilization left out about 1,000 spare cells, and
+       a cluster within 25 um of every point cannot hold at the top of the
+       84 um pin channels unless clusters also go in them.
+     - minor
+     - Counts with spares (about 46,300 instances, 60.5% final utilization),
+       and clusters in the channels too.
+     - The spare census over the placeable core with the channels
+       (``make m128-checks``, run m128-a)

@@ -203,6 +203,26 @@ grade's (vclk +34.4 ps, hold +3.3 ps at FF in the flow's report), and the
 sign-off command reads vclk +40.1 ps at SS and hold +2.26 ps at FF, as for the
 grade (run ``eco2-a-partial``).
 
+The shared net ``eco2_keep`` (the NOR2 of the reset and the select) drives the
+reset-gating inputs of ten next-state gates. Its load and worst transition at
+SS were read with ``make eco2-keep-report`` on the layout and extracted SS
+parasitics of the release sign-off run ``release-2.1-eco2``, against the
+limits in the kit's SS Liberty. The sign-off report itself lists only the
+worst pin of the whole design for each limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``eco2_keep``, SS
+     - Figure
+     - Liberty limit
+   * - Load on ``spare_10_nor2_1/Y`` (NOR2x1, RVT)
+     - 9.04 fF (4.53 fF of pins, 4.51 fF of wire)
+     - 46.08 fF (``max_capacitance`` of the output)
+   * - Worst transition, at ``_53396_/A`` (AND2x2)
+     - 149.1 ps
+     - 320 ps (``max_transition`` of the input)
+
 Frozen and mask
 ---------------
 
