@@ -76,7 +76,9 @@ foreach inst $macros {
     }
   }
 }
-if {[llength $macros] != 9} { fail "[llength $macros] macros, expected 9" }
+set expected_macros 0
+foreach {store pattern count} $macro_stores { incr expected_macros $count }
+if {[llength $macros] != $expected_macros} { fail "[llength $macros] macros, expected $expected_macros" }
 
 # SUPPLIES
 set loose 0
