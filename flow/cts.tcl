@@ -53,6 +53,20 @@ foreach inst [$block getInsts] {
 }
 puts "gated branches without a tree: $mended"
 
+# Where the settings ask for it, a clock's root buffer stands at the core's edge beside its port,
+# so that the port's net reaches no macro, and the legalizer then finds it a site.
+set core [$block getCoreArea]
+foreach clock $clock_roots_at_port {
+  set term [$block findBTerm $clock]
+  set loads [lmap iterm [[$term getNet] getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+  if {[llength $loads] != 1} { error "clock port $clock drives [llength $loads] cells, expected its root buffer alone" }
+  set pin [$term getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[[lindex $loads 0] getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[[lindex $loads 0] getMaster] getHeight])}]
+  [lindex $loads 0] setLocation $x $y
+  puts "[[lindex $loads 0] getName] moved beside port $clock"
+}
+
 detailed_placement
 
 estimate_parasitics -placement

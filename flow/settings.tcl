@@ -68,6 +68,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 32          ;# registers under one leaf buffer
 set clock_cluster_diameter 30      ;# um, span of a leaf's registers
+set clock_roots_at_port {}         ;# clock ports whose root buffers stand beside them
 # Hold is repaired on estimates against the constraints' own 8 ps uncertainty alone, and the ECO
 # mends what extraction then shows. The port registers keep 8 ps more through every repair,
 # because a top's tree sets the clock of the block's neighbours and so their hold.

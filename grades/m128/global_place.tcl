@@ -4,6 +4,20 @@ load_stage grid
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# WEST PINS BESIDE THE HISTORY MACRO
+# Release 1.1's west pins run up the whole edge, so some lie beside the history macro. M5 to M7 are
+# obstructed over it, short of its pin edge, so that those pins are reached along the die edge
+# and never over the macro. The obstructions come after the grid, whose straps and vias over the
+# macro they would otherwise remove.
+set tech [[ord::get_db] getTech]
+set history [macros_of_store history]
+if {[llength $history] != 1} { error "[llength $history] history macros, expected 1" }
+set box [$history getBBox]
+foreach layer $obstructed_over_history {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] \
+    [expr {[$box xMax] - round($pin_edge_clearance * $dbu)}] [$box yMax]
+}
+
 # PASS-THROUGH STAGE TWO
 # The pt_out_ pins lie on the north edge over the macro row, so stage two stands in the band's
 # north side under them, and its wires cross the 84 um macros on M5 and M7. Left to the placer it

@@ -19,6 +19,10 @@ set macro_power {fakeram_256x128 0.005 fakeram_256x64 0.0025}
 # west edge stays clear of macros from the core's foot to the history macro's foot, 91.92 um,
 # where release 1.1's DMA, register and scan pins lie.
 set west_clear_height 91.92        ;# um from the core's foot
+# Release 1.1's west pins above that lie beside the history macro, which is obstructed on the
+# routing layers over its cells, short of its pin edge.
+set obstructed_over_history {M5 M6 M7}
+set pin_edge_clearance 1.2         ;# um
 # The slot is fixed, so sizing, hold cells and spares must fit under 65% of its core.
 set utilization_ceiling 65.0
 
@@ -39,6 +43,11 @@ set spare_cells_of_cluster {
   tiehi TIEHIx1_ASAP7_75t_R   1
   tielo TIELOx1_ASAP7_75t_R   1
 }
+
+# CLOCK TREE
+# The root buffers of the west clock ports stand beside their pins, so that the port nets reach no
+# macro (the tree builder puts vclk's in the F(n) channel).
+set clock_roots_at_port {vclk cfg_clk}
 
 # PLACEMENT
 # Pass-through stage two stands under its pins in the band's north side, and so do its output
