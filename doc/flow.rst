@@ -480,6 +480,48 @@ builder. Their clock pins hang on the ungated vclk net and their enables on
 like any other flop. ``make spare-census`` lists the clusters and the farthest
 core point from any of them.
 
+The derivative with 256x128 line stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dei_top_m128`` (``make m128``, folder ``build/m128``) is a new tape-out of
+ECO 2's function at 909 ps, with the derivative's RTL patch, in release 1.1's
+outline with its pins and its M8 and M9 straps. It keeps the block's
+constraints and synthesis settings, and brings these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``grades/m128/rtl.patch``
+     - the line store on two 256x128 macros, applied after ECO 1's and ECO 2's
+       patches; the bench and model take ECO 1's and ECO 2's patches unchanged
+   * - ``grades/m128/design.json``
+     - the patched sources and benches, with both macro masters
+   * - ``grades/m128/settings.tcl``
+     - the macro masters, stores and drop power, the clear west span, the
+       utilization ceiling, the spare cells as on the grade, and the outputs
+       whose buffers stand beside their registers
+   * - ``grades/m128/floorplan.tcl``
+     - the single north row of five macros (``STAGE_SCRIPT_floorplan``)
+   * - ``grades/m128/global_place.tcl``
+     - pass-through stage two placed under its pins before global placement
+       (``STAGE_SCRIPT_global_place``)
+   * - ``signoff/dei_top_m128.toml``
+     - the sign-off configuration, with the 256x128 model and ``[frozen]``
+       against release 1.1's final layout
+   * - ``models/fakeram_256x128.sv``
+     - the macro's model, whose read data are undefined after a cycle
+       without ``ce_in``
+
+``MACROS`` gives the set-up its macro masters, whose LEF and typical Liberty
+follow the cells'. The grid script is the block's: its macro grid takes every
+master in ``macro_master``, and the core grid's M5 straps cross the macros'
+M4 supply pins. The stage scripts not listed are the block's. The project's
+checks of the block run on the derivative with ``make m128-checks``, together
+with the unit bench of the store (``make m128-store-sim``) and the
+utilization of the core and of the placeable area (``make utilization``).
+
 Metal-only ECO
 --------------
 

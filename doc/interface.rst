@@ -424,10 +424,15 @@ The version field of ``ID`` tells the revisions apart.
      - 1.2 (ECO 1), 2.0 (1.3 GHz grade)
      - ``CTRL`` [7:4] ``film_disable`` turns film detection off per source.
    * - 3
-     - 2.1 (ECO 2 on the 1.3 GHz grade)
+     - 2.1 (ECO 2 on the 1.3 GHz grade), 3.0 (``dei_top_m128``)
      - A cut or padded field clears its source's film state at its walk.
        ``SOURCEn`` then reads video, partner previous, ``since`` 7 and both
        locks 0.
+
+The derivative ``dei_top_m128`` of release 3.0 differs from version 3 only in
+its memories: each line store is two 256x128 macros in place of four 256x64
+macros. Its ports, pin order, registers, timing budgets and behaviour at the
+ports are version 3's.
 
 Outcomes where requests meet
 ----------------------------

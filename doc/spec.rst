@@ -481,6 +481,26 @@ The budget is 218 ps of access, 240 ps with the 10% derate on the macro's
 typical-only view, plus the select and about 50 um of wire, within 909 ps less
 30 ps of uncertainty.
 
+The derivative ``dei_top_m128`` keeps the function and the timing of the
+store but holds each line in two 256x128 macros, two pairs a word. Pair x
+sits in macro (x div 2) mod 2 at word x div 4, in bits [39:0] when x is even
+and [79:40] when x is odd. The 48 upper bits of each word are written as 0,
+and their read data are not used.
+
+- At an even beat x the store reads the word of pairs x and x + 1. At the
+  odd beat that follows, that macro keeps ``ce_in`` and its address, so the
+  same word supplies pair x + 1 and its read data stays defined.
+- At an even beat x the incoming pairs x - 2 and x - 1 are written as one
+  word into the other macro, which read that word at beats x - 2 and x - 1.
+  Pair x - 2 waits one beat in a 40-bit staging register.
+- The last word of a line is written on a flush beat. When the line has an
+  odd count of pairs, its high half takes the flush data, which no read uses.
+
+Each macro sees at most one access a cycle, and every write follows the read
+of its address. The read data pass a 4:1 select (two macros, two halves) into
+the window head in the next cycle, so the one-cycle read, the window, the
+latency of 18 cycles and the line time are unchanged.
+
 The history store holds the updated history of the previous output line, four
 pairs of 12 bits per word (pair x at word x div 4, bits [12(x mod 4) + 11 :
 12(x mod 4)]). Reads follow the front end and writes follow the back end,
@@ -740,3 +760,9 @@ keeps its name. The select is the input unit's own ``field_cut`` and
 switch between two formats of the same width at a field boundary leaves
 every line regular, so the block cannot see it. The integration notes give
 the software procedure for that case.
+
+The derivative ``dei_top_m128`` (release 3.0) is version 3 with the line
+stores on 256x128 macros (see Line stores and the one-cycle read). Its RTL is
+version 3 with the patch in ``grades/m128``, which changes only
+``dei_linestore`` and adds the wrapper ``dei_sram_wide``. Ports, registers,
+``ID`` (0xDE100307) and the function are version 3's.

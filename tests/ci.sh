@@ -33,17 +33,26 @@ step eco1_sources make eco1-src
 step eco1_function signoff run signoff/dei_top_eco1.toml --only design,bench,coverage,mutants --out build/signoff/ci-eco1
 step eco_cones_tests make test-eco-cones
 
-# The 1.3 GHz grade: its function at 769 ps through its configuration, its layout through the
-# tree with the placement, floorplan and spare census checks, and the flavour gain's tests
-step g13_function signoff run signoff/dei_top_g13.toml --only design,bench,coverage,mutants --out build/signoff/ci-g13
+# The 1.3 GHz grade: its layout through the tree with the placement, floorplan and spare census
+# checks, and the flavour gain's tests. Its function at 769 ps runs in its sign-off (make signoff).
 step g13_place_check make g13-place-check
 step vt_gain_tests tests/check_vt_gain.sh
 
-# ECO 2: its patched sources with their design and bench checks, and the mask report's tests. Its
+# ECO 2: its patched sources with their design check, and the mask report's tests. Its bench,
 # coverage, mutants, layout and the tests of its reset cases run in make signoff.
 step eco2_sources make eco2-src
-step eco2_function signoff run signoff/dei_top_g13_eco2.toml --only design,bench --out build/signoff/ci-eco2
+step eco2_design signoff run signoff/dei_top_g13_eco2.toml --only design --out build/signoff/ci-eco2
 step mask_report_tests make test-mask-report
+
+# The derivative with 256x128 line stores: its sources, the unit bench of its store with the
+# bench's bad stores, its design and bench checks, its layout through the tree with the
+# placement, floorplan and spare census checks, and the sign-off command's early checks. Its
+# coverage, mutants and layout run in make signoff.
+step m128_sources make m128-src
+step m128_store make m128-store-sim test-m128-store-sim
+step m128_function signoff run signoff/dei_top_m128.toml --only design,bench --out build/signoff/ci-m128
+step m128_place_check make m128-place-check
+step m128_early_signoff signoff run signoff/dei_top_m128.toml --early build/m128/flow/scan_stitch.def --out build/signoff/ci-m128-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
