@@ -354,14 +354,21 @@ with the floorplan and scan check, equivalence of the stitched netlist to the
 RTL, and the early sign-off run on the placed layout; then it builds ECO 1's
 patched sources, runs the sign-off command on their design, bench, coverage
 and mutants through the ECO's configuration, and the ECO cones step's tests;
-then it runs the grade's design, bench, coverage and mutants at 769 ps through
-its configuration, builds the grade through the clock tree with its placement,
-floorplan and spare census checks and their tests, and runs the tests of the
-flavour gain measurement; then it builds ECO 2's patched sources, runs the
-sign-off command on their design and bench through ECO 2's configuration,
-and runs the mask report's tests. ECO 2's coverage and mutants run in its
-sign-off, and the tests of its reset simulation cases in `make eco2-checks`,
-both part of `make signoff`, to keep CI within its time.
+then it builds the grade through the clock tree with its placement, floorplan
+and spare census checks and their tests, and runs the tests of the flavour
+gain measurement; then it builds ECO 2's patched sources, runs the sign-off
+command on their design through ECO 2's configuration, and runs the mask
+report's tests; then it builds the derivative's patched sources, runs the unit
+bench of its line store and the bench's bad stores, runs the sign-off command
+on its design and bench, builds it through the clock tree with its placement,
+floorplan and spare census checks and their tests, and runs the early
+sign-off on its placed layout.
+
+To keep CI within 48 minutes, these run only in `make signoff`: the grade's
+function at 769 ps (in its sign-off), ECO 2's bench, coverage and mutants (in
+its sign-off) and the tests of its reset cases (`make eco2-checks`), and the
+derivative's coverage, mutants and layout (in its sign-off) and its project
+checks (`make m128-checks`).
 
 | Target | What it does |
 |---|---|
@@ -369,7 +376,7 @@ both part of `make signoff`, to keep CI within its time.
 | `make route`, `make final`, `make gds` | clock tree, routing, ECO, final layout and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make views-check`, `make test-views-check` | the views as an integrator reads them, and the same checks on bad copies |
-| `make signoff` | everything from a clean checkout to GDS, ECO 1 on it, the grade and ECO 2 on the grade, then the sign-off command on all four configurations and the project checks of each |
+| `make signoff` | everything from a clean checkout to GDS, ECO 1 on it, the grade, ECO 2 on the grade and the derivative, then the sign-off command on all five configurations, one at a time, and the project checks of each |
 | `make eco1-src` | ECO 1's patches applied to a copy of `rtl/` and `tb/` in `build/eco1/src` |
 | `make eco1` | ECO 1 on the block's final database, to its GDS, in `build/eco1/flow` |
 | `make eco1-checks` | the project checks on the ECO layout, and `make eco1-nets`, the nets that differ from the block's layout |
@@ -382,6 +389,11 @@ both part of `make signoff`, to keep CI within its time.
 | `make eco2-src`, `make eco2` | ECO 2's patches applied after ECO 1's in `build/eco2/src`, and ECO 2 on the grade's final database, to its GDS, in `build/eco2/flow` |
 | `make eco2-signoff`, `make eco2-checks` | ECO 2 alone: its layout, the sign-off command on `signoff/dei_top_g13_eco2.toml` and its project checks (reset with `field_cut` held, scan, clock report, drop, equivalence, hold census, spares left, mask report) with the tests of its reset cases and of the mask report |
 | `make eco2-nets`, `make eco2-views`, `make eco2-picture` | the nets that differ from the grade's layout, ECO 2's hand-off views with their checks, and `runs/eco2_spares.png` |
+| `make m128-src`, `make m128` | the derivative's patches (ECO 1's, ECO 2's and its own) applied in `build/m128/src`, and the derivative from them to its GDS, in `build/m128/flow` (release 1.1's layout first, for the pins) |
+| `make m128-signoff`, `make m128-checks` | the derivative alone: its layout, the sign-off command on `signoff/dei_top_m128.toml` and its project checks (hold census, clock report, reset and scan simulation, drop, equivalence, correlation, stage margins, spare census, utilization) with the tests of the spare census, the utilization report and the store bench |
+| `make m128-store-sim`, `make test-m128-store-sim` | the unit bench of the derivative's line store against the released store, and the same bench on bad stores |
+| `make m128-place-check`, `make m128-views`, `make m128-pictures` | the derivative's placement and floorplan checks and their tests, its hand-off views with their checks, and its pictures under `runs/` |
+| `make utilization`, `make eco2-keep-report` | utilization of the core and of the placeable area outside the pin channels; the load and transition of ECO 2's `eco2_keep` net on its sign-off run |
 | `make mask-report`, `make test-mask-report` | the XOR of two GDS files by layer (`MASK_START`, `MASK_GDS`), and its tests |
 | `make project-checks` | reset and scan simulations, clock report, correlation, stage margins, drop cross-check, equivalence of the routed netlist, hold census |
 | `make runs-picture`, `make unit-picture` | the pictures under `runs/` |
