@@ -212,13 +212,18 @@ $(FLOW_DIR)/ir_drop_report.txt: $(FLOW_DIR)/final.odb flow/ir_drop.tcl $(FLOW_CO
 # is made on the grade and the derivative is built. The sign-off command judges each configuration,
 # and the project's own checks follow, whatever the verdicts.
 PROJECT_CHECKS ?=
+# SIGNOFF_FLAGS=--release judges each configuration with the release bars, so that a release needs
+# no second sign-off of each layout; SIGNOFF_JOBS sets the sign-off command's parallelism apart from
+# the layouts' pinned THREADS.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT ?= build/signoff/dei_top
 ECO1_SIGNOFF_OUT ?= build/signoff/dei_top_eco1
 G13_SIGNOFF_OUT ?= build/signoff/dei_top_g13
 signoff: gds eco1 g13 eco2 m128
-	signoff run signoff/dei_top.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/dei_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
-	signoff run signoff/dei_top_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/dei_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) g13-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
@@ -229,7 +234,7 @@ signoff: gds eco1 g13 eco2 m128
 # The frozen slot is compared with release 1.1's final layout, which is built first.
 .PHONY: g13-signoff
 g13-signoff: gds g13
-	signoff run signoff/dei_top_g13.toml -j $(THREADS) --out $(G13_SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/dei_top_g13.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(G13_SIGNOFF_OUT); status=$$?; \
 	$(MAKE) g13-checks || status=1; \
 	exit $$status
 
@@ -559,7 +564,7 @@ eco2-views: eco2
 # ECO 2 alone: its layout, the sign-off command on its configuration and its project checks
 ECO2_SIGNOFF_OUT ?= build/signoff/dei_top_g13_eco2
 eco2-signoff: eco2
-	signoff run signoff/dei_top_g13_eco2.toml -j $(THREADS) --out $(ECO2_SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/dei_top_g13_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT); status=$$?; \
 	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
@@ -614,6 +619,17 @@ m128-place-check: m128-src $(FLOW_DIR)/final.odb
 	$(M128_MAKE) test-checks
 	$(M128_MAKE) test-spare-census SPARE_DEF=$(M128_DIR)/flow/place.def NO_SPARES_DEF=$(abspath $(FLOW_DIR))/scan_stitch.def
 
+# Worst setup slack at the slow corner on the port paths of a stage, a row for each bus
+PORT_STAGE ?= place
+.PHONY: port-report m128-port-report
+port-report: $(FLOW_DIR)/$(PORT_STAGE).odb flow/port_report.tcl
+	@mkdir -p $(CHECKS_DIR)
+	PORT_STAGE=$(PORT_STAGE) SDC_FILE=$(SDC_DIR)/func.sdc $(RUN_PNR) flow/port_report.tcl > $(CHECKS_DIR)/port_report_$(PORT_STAGE).log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/port_report_$(PORT_STAGE).log; exit 1; }
+	@sed -n '/^port paths/,$$p' $(CHECKS_DIR)/port_report_$(PORT_STAGE).log
+m128-port-report: m128-src $(FLOW_DIR)/final.odb
+	$(M128_MAKE) port-report PORT_STAGE=$(PORT_STAGE)
+
 # One net's load and worst transition at the slow corner, on the layout and extracted parasitics
 # of a sign-off run (NET_RUN, its output folder), against the limits in the kit's Liberty
 NET ?=
@@ -657,7 +673,7 @@ m128-pictures: m128
 # checks. The frozen slot is compared with release 1.1's final layout, which is built first.
 M128_SIGNOFF_OUT ?= build/signoff/dei_top_m128
 m128-signoff: gds m128
-	signoff run signoff/dei_top_m128.toml -j $(THREADS) --out $(M128_SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/dei_top_m128.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(M128_SIGNOFF_OUT); status=$$?; \
 	$(MAKE) m128-checks || status=1; \
 	exit $$status
 
