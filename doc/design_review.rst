@@ -342,7 +342,9 @@ design was left alone.
      - The floorplan check on the derivative (clear west span, every west
        pin in it, orientations and channels, no wire of a west pin over a
        macro), which fails each of its bad floorplans
-       (``make m128-place-check``), and the routed layout of run m128-a
+       (``make m128-place-check``); on the routed layout of run m128-d no
+       west pin net crosses a macro (run m128-a had 25 of 294, which the
+       check caught, and the obstructions over the history macro closed)
    * - DR-36
      - The area budget was compared against a 60 um band that release 1.1
        never had. Its band was 49.92 um deep, as the derivative's, and the
@@ -350,8 +352,9 @@ design was left alone.
      - minor
      - Budget restated: placeable area outside the pin channels falls from
        about 14,765 to 14,180 um2.
-     - ``make utilization`` on run m128-a, and the global route's congestion
-       map of the band
+     - ``make utilization`` on run m128-d: 14,176.5 um2 placeable outside
+       the channels, 55.3% of it and 60.4% of the core used; the band's
+       global route has no edge short of tracks
    * - DR-37
      - The cell count and utilization left out about 1,000 spare cells, and
        a cluster within 25 um of every point cannot hold at the top of the
@@ -360,4 +363,5 @@ design was left alone.
      - Counts with spares (about 46,300 instances, 60.5% final utilization),
        and clusters in the channels too.
      - The spare census over the placeable core with the channels
-       (``make m128-checks``, run m128-a)
+       (``make m128-checks``, run m128-checks-d on m128-d): 24 clusters,
+       farthest point 22.6 um

@@ -328,3 +328,64 @@ A top must take ECO 2's netlist, Liberty and SPEF views with its GDS. ``ID``
 reads 0xDE100307, and the software procedure for clean source switches
 (Source switches, above) applies to it.
 
+
+The derivative with 256x128 line stores
+---------------------------------------
+
+The derivative ``dei_top_m128`` (release 3.0, version 3, ``ID`` 0xDE100307)
+has ECO 2's function and register map and takes release 1.1's slot. Its
+views are built with ``make m128-views`` into ``build/m128/flow/views/`` and
+pass the same three checks (run m128-views-d, on the m128-d layout): the slow
+view's setup figures agree with the layout within 0.01 ps and its
+clock-to-output within 0.61 ps. Against the block's views (release 1.1,
+``make views`` on the same build):
+
+- The LEF abstract is the same file, byte for byte: outline, pin shapes, pin
+  order, layers and supply straps are release 1.1's, so a top that placed
+  the block needs no change to its floorplan or routing.
+- The Liberty views hold the same 970 pins and 1,926 timing groups at each
+  corner; their values are the derivative's own layout's.
+- The mode SDC files keep every budget and bound. The port delays count from
+  other registers at the tree's mean arrival, and the derate of the
+  typical-only macro views names the 256x128 master as well.
+- The netlist holds five macros instead of nine, and 1,008 spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block (release 1.1)
+     - Derivative
+   * - Macros
+     - nine ``fakeram_256x64``: F(n) four on the north edge, F(n-2) four on
+       the south edge, the history beside F(n)
+     - four ``fakeram_256x128`` (two for F(n), two for F(n-2)) and one
+       ``fakeram_256x64`` (history), in one row on the north edge from the
+       west
+   * - Macro power in the static drop
+     - 2.5 mW each, 22.5 mW
+     - 5.0 mW for each 256x128 and 2.5 mW for the history, 22.5 mW, all of
+       it in the north row
+   * - Static drop per rail
+     - 1.47% (10.32 mV)
+     - 0.95% (6.66 mV, run signoff-m128-d)
+   * - vclk scan chains
+     - 801 or 802 flip-flops
+     - 814 or 815 flip-flops, 96 spare flops among them
+   * - Spare cells
+     - none
+     - 1,008 in 24 clusters, gates and ties ``dont_touch``
+   * - Pins, ports, pin order, outline, M8 and M9
+     - release 1.1's
+     - unchanged, held by ``[frozen]`` against release 1.1's final layout
+
+The power map moves with the macros: the block spread its macro power over
+two rows at the north and south edges, and the derivative puts all of it in
+the north row over about 126 by 84 um. The feed points are the same bump
+footprints on the same M9 straps, and the grid below M8 is the derivative's
+own, with M5 straps across the macro row. A top sees the same supply pins.
+The spare gates have tied inputs and open outputs, and the spare flops take
+``scan_en``, shift in their chains and load a tied 0 in functional mode. A
+top must take the derivative's netlist, Liberty and SPEF views with its GDS,
+and the software procedure for clean source switches (Source switches,
+above) applies to it.

@@ -574,6 +574,95 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 30 checks; figures equal release 2.0's
+   * - ``m128-a``
+     - working checkouts from c7a48fb to 8b1f675, 8 threads
+     - the derivative to GDS, first floorplan; floorplan check on the routed
+       layout
+     - +6.1 (placement estimate); +84.8 (final report)
+     - 0
+     - +3.2
+     - 20 edges over the adjusted capacity, then none short of tracks with
+       stage two under its pins
+     - 0 (router markers)
+     - 25 of 294 west pin nets over a macro; line-store read +344.5 ps;
+       sign-off stopped on the sdc check (derate of the 256x128 view)
+   * - ``m128-b``
+     - working checkout of e4f76f6, 8 threads
+     - the derivative to GDS with M5 to M7 obstructed over the history macro
+       and the west clock roots at their ports
+     - +86.1 (final report)
+     - 0
+     - 
+     - 
+     - 0 (router markers)
+     - all 294 west pin nets routed, none over a macro
+   * - ``m128-c``
+     - working checkout with the content of 0eab6f3, 8 threads
+     - the derivative to GDS
+     - +80.1 (final report)
+     - 0
+     - +3.1
+     - 
+     - 0 (router markers)
+     - 46,584 cells and 5 macros, 60.4%; the same figures as m128-d; its
+       sign-off was cut off by a restart of the machine and left no result
+   * - ``layout-16``
+     - clean clone of bb4dcc5, empty build folder, 8 threads
+     - ``make m128 g13 eco1 eco2 gds`` (two jobs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final DEFs of the block 69a56052…cd6b9, ECO 1 1dbce041…5cf9, grade
+       50024297…c921 and ECO 2 51905f99…20bc, byte for byte release 2.1's;
+       the derivative 3068aaa7…59b5 (m128-d); 10 minutes
+   * - ``m128-d``
+     - clean clone of bb4dcc5 (layout-16), 8 threads
+     - the derivative to GDS
+     - -7.0 (placement estimate); +84.8 (tree); +84.3 (global route);
+       +80.1 (final report)
+     - 0
+     - +3.1 (FF), +18.3 (SS)
+     - 2 tracks on 2 edges over the adjusted capacity, none short of tracks
+     - 0 (router markers)
+     - 46,584 cells and 5 macros, cell area 7,840.0 um2, 60.4% of the core
+       and 55.3% of the placeable area; line-store read +352.0 ps; 477 hold
+       cells; ``pt_out_data`` +256.9 ps extracted
+   * - ``m128-checks-d``, ``m128-views-d``
+     - bb4dcc5, the m128-d layout
+     - ``make m128-checks`` and ``make m128-views``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check passes but the correlation (58.9% of 4,644 nets, WNS
+       within 3.7 ps): reset and scan (16 chains), clock report (skew 27.1 ps,
+       SLVT 2.1%), drop 1.02% and 1.00%, equivalence 1,222 of 1,222, hold
+       census 477, stage margins none of 26,503, spares farthest 22.6 um,
+       utilization, store bench 4 seeds and its 6 cases; the views pass their
+       three checks and the LEF is the block's byte for byte
+   * - ``signoff-m128-d``
+     - bb4dcc5, the m128-d layout
+     - sign-off of ``dei_top_m128`` with ``--record``
+     - +86.1
+     - 0
+     - +1.0 (FF), +19.3 (SS)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; 63.41 mW (macros 37.59 mW); drop 0.95%;
+       ``[frozen]`` no change; wrote the derivative's rows in
+       ``signoff.csv``; 28 minutes
+   * - ``ci-7``
+     - clean clone of bb4dcc5, empty HOME, 4 threads
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18 of 18 steps pass, 23 minutes
 
 Records:
 
@@ -617,6 +706,13 @@ Records:
   frozen figures and the mask report.
 - ``release-2.1.rst`` and ``signoff_excerpt_2.1.txt``: the builds and sign-off
   runs of release 2.1 and their verdict lines.
+- ``m128.rst`` and ``signoff_excerpt_3.0.txt``: the derivative with 256x128
+  line stores (release 3.0): the store and its unit bench, the floorplan as
+  built, what placement showed, the closure by class, the figures, what
+  failed on the way, and the verdict lines of its sign-off runs.
+- ``m128_final.png``, ``m128_placement.png`` and ``m128_placement_small.png``:
+  the derivative's routed layout and its final placement by unit
+  (``make m128-pictures``).
 - ``eco2_spares.png``: ECO 2's used spares and the wires of its 23 nets, drawn
   by ``flow/eco2_picture.tcl`` (``make eco2-picture``).
 - ``placement.png`` and ``placement_small.png``: the final placement coloured

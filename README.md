@@ -11,7 +11,9 @@ pair to the scaler. It is implemented flat on ASAP7 at 1.1 GHz with nine
 the first block taken through the production flow. Release 2.0 adds a
 1.3 GHz grade of the same function in the same slot, with spare cells for
 metal-only ECOs, and release 2.1 changes the grade's function in metal alone
-with ten of them.
+with ten of them. Release 3.0 is a derivative with release 2.1's function at
+1.1 GHz in the same slot, whose line stores take four 256x128 macros, so
+that it holds five macros instead of nine.
 
 ![Placement by unit](runs/placement_small.png)
 
@@ -51,6 +53,66 @@ of commit 73b9e0f) unless its row names another.
 Figures through the macros rest on their typical-only timing view and are
 estimates. The workload power is 74.40 mW, of which 6.23 mW is the clock
 network and 1.19 mW leakage (signoff-12).
+
+Release 3.0
+-----------
+
+Release 3.0 adds the derivative `dei_top_m128`: ECO 2's function (version 3,
+`ID` 0xDE100307) laid out anew at 1.1 GHz in release 1.1's slot, with the
+F(n) and F(n-2) line stores each in two `fakeram_256x128` macros and the
+history in one `fakeram_256x64`, five macros instead of nine. Its RTL patch
+(`grades/m128/rtl.patch`) comes after ECO 1's and ECO 2's; the bench and
+model are ECO 2's, unchanged. It runs the block's stages in `build/m128`
+(`make m128`) with the block's constraints, its own settings, floorplan and
+global placement scripts (`grades/m128`), and its sign-off configuration
+`signoff/dei_top_m128.toml`. [runs/m128.rst](runs/m128.rst) records the store
+and its unit bench, the floorplan as built, what placement showed, the
+closure by class and what failed on the way; [doc/flow.rst](doc/flow.rst)
+gives the configuration and [doc/integration.rst](doc/integration.rst) what
+differs for a top.
+
+![The derivative's placement by unit](runs/m128_placement_small.png)
+
+The macros stand in one row on the north edge from the west: the history
+macro, then the F(n) pair and the F(n-2) pair, each pair facing across a
+14 um pin channel ([larger](runs/m128_placement.png),
+[routed layout](runs/m128_final.png)).
+
+Figures from run `signoff-m128-d` (the sign-off command on the layout of run
+`m128-d`, a clean clone of bb4dcc5 built with 8 threads) and from
+`m128-checks-d` (`make m128-checks` on it) unless a row names another.
+
+| Target | Specification | Derivative | Run |
+|---|---|---|---|
+| vclk setup, SS, 5% OCV, extracted | 909 ps, slack >= 0 | +86.1 ps | signoff-m128-d |
+| fclk and cfg_clk setup | slack >= 0 | +197.3 ps, +701.0 ps | m128-d, final report |
+| Hold, FF and SS | slack >= 0; FF at least 3 ps in the flow's report | +0.99 ps (FF), +19.3 ps (SS); +3.1 ps at FF in the flow's report | signoff-m128-d; m128-d |
+| Scan shift at 200 MHz, 16 chains | slack >= 0, chains shift | +569.8 ps setup at SS, hold as in function; 16 chains pass with the 96 spare flops | signoff-m128-d; m128-checks-d |
+| Port budgets, port registers, `set_max_delay` | as locked; within 30 ps of the mean; at most one vclk period | as locked (sdc check at 3 corners); 9.8 ps; 909 ps | signoff-m128-d |
+| vclk skew | at most 30 ps | 24.8 ps (sign-off), 27.1 ps (clock report) | signoff-m128-d; m128-checks-d |
+| Line-store read to window head | one cycle | +352.0 ps at SS, extracted | m128-d, final report |
+| Latency; 1,920-pixel line | 18 cycles; at most 1,024 cycles | 18; 994 | bench, signoff-m128-d |
+| Instances | about 46,300 plus five macros | 46,584 plus five macros (1,008 spares among them) | m128-d, final report |
+| Utilization, final | about 60.5% of the core, 55% of the placeable area | 60.4% of the core; 55.3% of 14,176.5 um2 outside the pin channels | `make m128-checks` |
+| Routing and layers | no overflow; M1 to M7 signals, M8 and M9 power | no edge short of tracks; signals on M2 to M7 | m128-d; signoff-m128-d |
+| SLVT share | at most 35% | 2.1% (clock report) | `make m128-checks` |
+| Static drop per rail, 5.0 mW a 256x128 macro, 2.5 mW the history | at most 2.5% | 0.86% VDD, 0.95% VSS (6.66 mV) | signoff-m128-d |
+| Workload power | stated beside the block's 74.40 mW | 63.41 mW, of it 37.59 mW in the macros, 7.18 mW clock, 0.67 mW leakage | signoff-m128-d |
+| `[frozen]` against release 1.1 | ports, pins, pin order, outline, M8 and M9 unchanged | no change; the LEF abstract is the block's byte for byte | signoff-m128-d; `make m128-views` |
+| Store unit bench | equal read data with the released store at every head beat | 4 seeds, about 36,000 reads each; its 5 bad cases fail | `make m128-store-sim`, `make test-m128-store-sim` |
+| Function | bench, coverage, mutants on the derivative's RTL | 12 runs pass; lines 100%, branches 99.2%; mutants 30 of 30 and 20 of 20 | signoff-m128-d |
+| Equivalence, routed netlist to the derivative's RTL | equivalent | 1,222 of 1,222 compare points | `make m128-checks` |
+| Spare clusters | within 25 um of every placeable point, channels included | 24 clusters, farthest point 22.6 um away | `make m128-checks` |
+| Stage margins | none met after the tree and failing after extraction | none of 26,503 | `make m128-checks` |
+| Global-route capacitance | within 10% for 90% of nets over 20 um | **58.9%** of 4,644; vclk WNS within 3.7 ps | `make m128-checks` |
+| DRC and LVS | clean | 0 violations, LVS pass | signoff-m128-d |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-m128-d |
+
+The kit's views give the 256x128 and the 256x64 macro the same energy per
+access and the same leakage, so the macro part of the power is an estimate
+that the wider word does not raise. The block's final DEF, ECO 1's, the
+grade's and ECO 2's rebuilt byte for byte from a clean clone (run
+`layout-16`).
 
 Release 2.1
 -----------
@@ -210,6 +272,7 @@ How each release is built:
 
 | Release | Commit | Build |
 |---|---|---|
+| 3.0 | see Release 3.0 | `make signoff SIGNOFF_FLAGS=--release`: release 1.1's layout, ECO 1 on it, the grade, ECO 2 on the grade and the derivative (`make m128`); the sign-off command with the release bars on all five configurations and the project checks of each. `make m128-signoff` builds and judges the derivative alone |
 | 2.1 | 08651bf | `make signoff`: release 1.1's layout, ECO 1 on it, the grade, ECO 2 on the grade (`make eco2`); the sign-off command on all four configurations and the project checks of each. `make eco2-signoff` builds and judges ECO 2 alone |
 | 2.0 | 0251a40 | `make signoff`: release 1.1's layout, ECO 1 on it, then the grade (`make g13`); the sign-off command on all three configurations and the project checks of each. `make g13-signoff` builds and judges the grade alone |
 | 1.2 | 4a38247 | `make signoff`: release 1.1's layout, then ECO 1 on it (`make eco1`), then both sign-off configurations and the project checks |
@@ -279,13 +342,30 @@ trees, routing, ECO stage, GDS; hand-off views with their checks
 1.3 GHz grade (release 2.0) with its constraints, settings, spare cells,
 sign-off configuration, checks and views; ECO 2 (release 2.1) with its
 patches, spare map, stages, sign-off configuration, checks, mask report and
-views; the project's checks; CI.
+views; the derivative with 256x128 line stores (release 3.0) with its RTL
+patch, macro model, store unit bench, settings, floorplan and global
+placement scripts, sign-off configuration, checks and views; the project's
+checks; CI.
 
 Open, each with its row in [signoff/pending](signoff/pending):
 
 | Item | Figure | Run |
 |---|---|---|
-| Global-route capacitance correlation | 58.4% of 4,239 nets within 10%, target 90%; on the grade 56.2% of 4,048 | `make correlation`, signoff-12; `make g13-checks`, g13-c |
+| Global-route capacitance correlation | 58.4% of 4,239 nets within 10%, target 90%; on the grade 56.2% of 4,048; on the derivative 58.9% of 4,644 | `make correlation`, signoff-12; `make g13-checks`, g13-c; `make m128-checks`, m128-checks-d |
+
+Also open for the derivative (release 3.0): the design review's rows DR-35
+to DR-37 were worked through by the project and have had no independent
+review of the closure; FF hold at sign-off is +0.99 ps, on a write-data pin
+of an F(n-2) macro, 2.1 ps below the flow's +3.1 ps, so flat timing at a top
+(4 to 6 ps worse, by the sign-off command's notes) may show a miss there; 39
+of release 1.1's west pins lie beside the history macro and are reached only
+along the die edge, under M5 to M7 obstructions over that macro; the router
+counts 25 contacts of the M5 supply straps with those obstructions,
+which are not drawn in the GDS, whose DRC is clean; the macros' part of the
+power rests on the kit's views, which give both widths the same energy per
+access; the port report (`make m128-port-report`) is a report, not a check
+with a bound of its own, and the port budgets are judged by the sign-off
+command.
 
 Also open for the 1.3 GHz grade: the design review's rows DR-23 to DR-29
 were worked through by the project and have had no independent review of the
@@ -376,7 +456,7 @@ checks (`make m128-checks`).
 | `make route`, `make final`, `make gds` | clock tree, routing, ECO, final layout and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make views-check`, `make test-views-check` | the views as an integrator reads them, and the same checks on bad copies |
-| `make signoff` | everything from a clean checkout to GDS, ECO 1 on it, the grade, ECO 2 on the grade and the derivative, then the sign-off command on all five configurations, one at a time, and the project checks of each |
+| `make signoff` | everything from a clean checkout to GDS, ECO 1 on it, the grade, ECO 2 on the grade and the derivative, then the sign-off command on all five configurations, one at a time, and the project checks of each; `SIGNOFF_FLAGS=--release` judges each with the release bars, so that a release signs off each layout once, and `SIGNOFF_JOBS` sets the sign-off command's parallelism apart from the layouts' `THREADS` |
 | `make eco1-src` | ECO 1's patches applied to a copy of `rtl/` and `tb/` in `build/eco1/src` |
 | `make eco1` | ECO 1 on the block's final database, to its GDS, in `build/eco1/flow` |
 | `make eco1-checks` | the project checks on the ECO layout, and `make eco1-nets`, the nets that differ from the block's layout |
@@ -393,6 +473,7 @@ checks (`make m128-checks`).
 | `make m128-signoff`, `make m128-checks` | the derivative alone: its layout, the sign-off command on `signoff/dei_top_m128.toml` and its project checks (hold census, clock report, reset and scan simulation, drop, equivalence, correlation, stage margins, spare census, utilization) with the tests of the spare census, the utilization report and the store bench |
 | `make m128-store-sim`, `make test-m128-store-sim` | the unit bench of the derivative's line store against the released store, and the same bench on bad stores |
 | `make m128-place-check`, `make m128-views`, `make m128-pictures` | the derivative's placement and floorplan checks and their tests, its hand-off views with their checks, and its pictures under `runs/` |
+| `make port-report`, `make m128-port-report` | each port bus's worst setup slack at the slow corner, at a placed stage (`PORT_STAGE`, default `place`) or on the final extracted layout (`PORT_STAGE=final`) |
 | `make utilization`, `make eco2-keep-report` | utilization of the core and of the placeable area outside the pin channels; the load and transition of ECO 2's `eco2_keep` net on its sign-off run |
 | `make mask-report`, `make test-mask-report` | the XOR of two GDS files by layer (`MASK_START`, `MASK_GDS`), and its tests |
 | `make project-checks` | reset and scan simulations, clock report, correlation, stage margins, drop cross-check, equivalence of the routed netlist, hold census |
