@@ -663,6 +663,58 @@ typical-only timing view and are estimates.
      - 
      - 
      - 18 of 18 steps pass, 23 minutes
+   * - ``ci-8``
+     - clean clone of f9b8051, empty HOME, 4 threads
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18 of 18 steps pass, 22 minutes
+   * - ``signoff-16``
+     - clean clone of f9b8051 (release 3.0), empty build folder, 8 threads
+     - ``make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12``, one
+       command, 127 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the five final DEFs as in layout-16; SIGNOFF PASS with the release
+       bars and the record on all five (runs release-3.0, release-3.0-eco1,
+       release-3.0-g13, release-3.0-eco2, release-3.0-m128); project checks
+       pass but the listed correlation
+   * - ``release-3.0-m128``
+     - f9b8051, the signoff-16 checkout
+     - sign-off of ``dei_top_m128`` with ``--release``
+     - +86.1
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; mutants 90% and 90% by the main testbench;
+       figures equal signoff-m128-d's
+   * - ``release-3.0``, ``release-3.0-eco1``, ``release-3.0-g13``,
+       ``release-3.0-eco2``
+     - f9b8051, the signoff-16 checkout
+     - sign-off of ``dei_top``, ``dei_top_eco1``, ``dei_top_g13`` and
+       ``dei_top_g13_eco2`` with ``--release``
+     - +89.4, +89.4, +40.1, +40.1
+     - 0
+     - +1.4, +1.6, +2.3, +2.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 29, 30, 30 and 30 checks; figures equal release 2.1's
+   * - ``m128-drc-2`` to ``m128-drc-5``
+     - f9b8051, the signoff-16 checkout
+     - ``signoff run signoff/dei_top_m128.toml --only drc --seed N``, N 2 to 5
+     - 
+     - 
+     - 
+     - 
+     - 0 in each
+     - four more draws of the DRC's windows on the derivative
 
 Records:
 
@@ -710,6 +762,8 @@ Records:
   line stores (release 3.0): the store and its unit bench, the floorplan as
   built, what placement showed, the closure by class, the figures, what
   failed on the way, and the verdict lines of its sign-off runs.
+- ``release-3.0.rst``: the runs of release 3.0, ``make signoff`` as one command
+  among them.
 - ``m128_final.png``, ``m128_placement.png`` and ``m128_placement_small.png``:
   the derivative's routed layout and its final placement by unit
   (``make m128-pictures``).

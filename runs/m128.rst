@@ -10,8 +10,10 @@ patch (``grades/m128/rtl.patch``), applied to a copy in ``build/m128/src``. It
 runs the block's stages in ``build/m128`` with the block's constraints, its
 own settings (``grades/m128/settings.tcl``), floorplan and global placement
 scripts, and its sign-off configuration (``signoff/dei_top_m128.toml``).
-``doc/spec.rst`` (Derivative line store) gives the store and ``doc/flow.rst``
-the configuration; this note keeps the runs and the figures.
+The specification (``doc/spec.rst``, Line stores and the one-cycle read)
+gives the store and the flow release (``doc/flow.rst``, The derivative with
+256x128 line stores) the configuration; this note keeps the runs and the
+figures.
 
 The line store
 --------------
@@ -190,8 +192,13 @@ m128-port-report`` gives each port bus's worst setup slack at the slow
 corner: ``pt_out_data`` +295.4 ps at placement and +256.9 ps on the final
 extracted layout, within its 450 ps exit budget with 57% of it to spare;
 ``dma_data`` +225.2 and +127.0 ps; ``scl_ready`` +147.9 and +164.3 ps. Global
-routing ended with 2 tracks over the adjusted capacity on 2 gcell edges and
-no edge short of tracks, as in the block.
+routing's first routes overflowed 2,239 gcell edges, and its rip-up ended
+with 2 tracks over the adjusted capacity on 2 edges and no edge short of
+tracks, as in the block; the final congestion report shows no overflow on
+any layer (usage 13% on M2, 23% on M3, 26% on M4, 18% on M5, 26% on M6 and
+16% on M7). The band's tightest area lies at the foot of the east F(n-2)
+macro's corner, (124.3, 54.7) to (126.5, 57.0) um in die coordinates, at 82%
+of what detailed routing can fill, and no part of the die is above 100%.
 
 Closure by class
 ----------------
@@ -227,7 +234,11 @@ Sign-off
 The sign-off command on ``signoff/dei_top_m128.toml`` (run
 ``signoff-m128-d``, clean clone of bb4dcc5, the m128-d layout, ``--record``,
 28 minutes) gave SIGNOFF PASS with 29 checks, and wrote the derivative's rows
-in ``runs/signoff.csv``. ``signoff_excerpt_3.0.txt`` holds its verdict lines.
+in ``runs/signoff.csv``. The release run ``release-3.0-m128``, part of
+``make signoff`` on the release commit (run signoff-16), rebuilt the same
+layout and gave SIGNOFF PASS with the release bars, 30 checks with the
+record compared, every figure equal. ``signoff_excerpt_3.0.txt`` holds the
+verdict lines of both.
 
 - Setup at SS: vclk +86.1 ps (``u_window.win_bw[280]`` to
   ``u_motion.bw_flat6[11]``), shift mode +569.8 ps.
@@ -237,10 +248,13 @@ in ``runs/signoff.csv``. ``signoff_excerpt_3.0.txt`` holds its verdict lines.
 - Clocks: vclk port registers within 9.8 ps of their mean, skew 24.8 ps,
   clock slew 24.1 ps at most.
 - Static drop 0.86% (6.02 mV) on VDD and 0.95% (6.66 mV) on VSS.
-- Workload power 63.41 mW at TT (block 74.40 mW): macros 37.59 mW, clock
-  network 7.18 mW, leakage 0.67 mW. The kit's views give the 256x128 and the
-  256x64 macro the same energy per access and the same leakage, so the five
-  macros' part is an estimate that the wider word does not raise.
+- Workload power 63.41 mW at TT: macros 37.59 mW, clock network 7.18 mW,
+  leakage 0.67 mW. The block's release sign-off in run signoff-16 gives
+  74.40 mW, of it 49.67 mW in its nine macros, 6.23 mW clock and 1.19 mW
+  leakage. The kit's views give the 256x128 and the 256x64 macro the same
+  energy per access and the same leakage (128.9 uW), so the macros' part is
+  an estimate that the wider word does not raise: the leakage falls by the
+  four macros left out (0.52 mW), and the macro part by 12.08 mW.
 - ``[frozen]``: no change of ports, pins, pin order, outline, M8 or M9
   against release 1.1's final layout.
 - Routing: no open, short or router violation, no signal above M7 (wire on

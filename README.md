@@ -78,6 +78,20 @@ macro, then the F(n) pair and the F(n-2) pair, each pair facing across a
 14 um pin channel ([larger](runs/m128_placement.png),
 [routed layout](runs/m128_final.png)).
 
+Release 3.0 is commit f9b8051. From a clean clone of it with an empty build
+folder, `make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` ran as one
+command (run `signoff-16`) in **127 minutes**: it rebuilt release 1.1's
+layout, ECO 1's, the grade's and ECO 2's byte for byte, built the derivative
+(the same layout as `m128-d`), and the sign-off command with the release
+bars gave SIGNOFF PASS on all five configurations, with the record compared:
+`dei_top` 29 checks, `dei_top_eco1`, `dei_top_g13`, `dei_top_g13_eco2` and
+`dei_top_m128` 30 each. Every project check passed but the listed
+correlation (block, grade, derivative), so the command ends with status 2 for
+those rows alone. The release bars are applied in `make signoff` itself, so
+that no layout is signed off twice. The run was not the session's first: the
+derivative's record run and CI ran before it.
+[runs/release-3.0.rst](runs/release-3.0.rst) records the runs.
+
 Figures from run `signoff-m128-d` (the sign-off command on the layout of run
 `m128-d`, a clean clone of bb4dcc5 built with 8 threads) and from
 `m128-checks-d` (`make m128-checks` on it) unless a row names another.
@@ -97,7 +111,7 @@ Figures from run `signoff-m128-d` (the sign-off command on the layout of run
 | Routing and layers | no overflow; M1 to M7 signals, M8 and M9 power | no edge short of tracks; signals on M2 to M7 | m128-d; signoff-m128-d |
 | SLVT share | at most 35% | 2.1% (clock report) | `make m128-checks` |
 | Static drop per rail, 5.0 mW a 256x128 macro, 2.5 mW the history | at most 2.5% | 0.86% VDD, 0.95% VSS (6.66 mV) | signoff-m128-d |
-| Workload power | stated beside the block's 74.40 mW | 63.41 mW, of it 37.59 mW in the macros, 7.18 mW clock, 0.67 mW leakage | signoff-m128-d |
+| Workload power | stated beside the block's 74.40 mW | 63.41 mW, of it 37.59 mW in the five macros (block: 49.67 mW in nine), 7.18 mW clock, 0.67 mW leakage (block 1.19 mW) | signoff-m128-d; block: signoff-16 |
 | `[frozen]` against release 1.1 | ports, pins, pin order, outline, M8 and M9 unchanged | no change; the LEF abstract is the block's byte for byte | signoff-m128-d; `make m128-views` |
 | Store unit bench | equal read data with the released store at every head beat | 4 seeds, about 36,000 reads each; its 5 bad cases fail | `make m128-store-sim`, `make test-m128-store-sim` |
 | Function | bench, coverage, mutants on the derivative's RTL | 12 runs pass; lines 100%, branches 99.2%; mutants 30 of 30 and 20 of 20 | signoff-m128-d |
@@ -272,7 +286,7 @@ How each release is built:
 
 | Release | Commit | Build |
 |---|---|---|
-| 3.0 | see Release 3.0 | `make signoff SIGNOFF_FLAGS=--release`: release 1.1's layout, ECO 1 on it, the grade, ECO 2 on the grade and the derivative (`make m128`); the sign-off command with the release bars on all five configurations and the project checks of each. `make m128-signoff` builds and judges the derivative alone |
+| 3.0 | f9b8051 | `make signoff SIGNOFF_FLAGS=--release`: release 1.1's layout, ECO 1 on it, the grade, ECO 2 on the grade and the derivative (`make m128`); the sign-off command with the release bars on all five configurations and the project checks of each. `make m128-signoff` builds and judges the derivative alone |
 | 2.1 | 08651bf | `make signoff`: release 1.1's layout, ECO 1 on it, the grade, ECO 2 on the grade (`make eco2`); the sign-off command on all four configurations and the project checks of each. `make eco2-signoff` builds and judges ECO 2 alone |
 | 2.0 | 0251a40 | `make signoff`: release 1.1's layout, ECO 1 on it, then the grade (`make g13`); the sign-off command on all three configurations and the project checks of each. `make g13-signoff` builds and judges the grade alone |
 | 1.2 | 4a38247 | `make signoff`: release 1.1's layout, then ECO 1 on it (`make eco1`), then both sign-off configurations and the project checks |
@@ -414,6 +428,11 @@ Unchecked items:
   (`u_filmblend.blend16[12]` and others) that the sign-off command's rtl check
   leaves to 20,000 random cycles are proven only through the outputs and macro
   pins that they drive, not one by one.
+- The sign-off command's DRC checks a fifth of the die's 10 um windows (51
+  of 252), drawn by its seed. Each layout had that one draw at its
+  sign-off; the derivative had four more, all clean (runs `m128-drc-2` to
+  `m128-drc-5`, [runs/release-3.0.rst](runs/release-3.0.rst)), which
+  together cover about half of its windows.
 - `scan_out` is compared by neither equivalence job, since the RTL ties it low;
   the scan simulation shifts every chain instead.
 - Hold at the block's ports rests on the constraints' zero minimum delays at
