@@ -233,7 +233,7 @@ nearest the mean clock arrival of the routed tree as its reference pin, so the
 files stand alone, without the sign-off command's procedures. The shift
 constraints run all three clocks at 200 MHz with ``scan_en`` held at 1.
 
-We check the views with ``make views-check``, and ``make test-views-check``
+``make views-check`` checks the views, and ``make test-views-check``
 runs the same checks on bad copies of the views and expects each to fail.
 
 .. list-table::

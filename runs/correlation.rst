@@ -67,7 +67,7 @@ The check compares like with like: both sides are wire capacitance alone
 spread is the same at every net length, so the error is per unit length and
 not a fixed pin or via term.
 
-We looked for its cause net by net on the ``flow_fix`` layout (57.3% of 4,253
+Its cause was looked for net by net on the ``flow_fix`` layout (57.3% of 4,253
 nets). Against the ratio of estimate to extraction:
 
 .. list-table::
@@ -156,7 +156,7 @@ high on the median, and its spread (0.95 to 1.49) is no narrower than the
 fitted values' (0.80 to 1.21). The vclk WNS at global route is 18.4 ps below
 the extracted one, against 5.6 ps with the fitted values.
 
-We looked for the cause on the global routes of the fitted layout, by
+The cause was looked for on the global routes of the fitted layout, by
 estimating with one layer's factors changed at a time:
 
 - The tool's crowding weight of a net lies between 0.25 and 0.41 (median

@@ -2,9 +2,9 @@ Choice of DIRECTIONS
 ====================
 
 The plan started from five search directions and accepts three to seven, with
-throughput unchanged. We synthesized the RTL at each value with the project's
-synthesis script, the functional constraints and the slow corner, and set the
-value that comes nearest the planned size of about 50,000 instances.
+throughput unchanged. The RTL was synthesized at each value with the project's
+synthesis script, the functional constraints and the slow corner, and the
+value that comes nearest the planned size of about 50,000 instances was set.
 
 .. list-table::
    :header-rows: 1

@@ -61,7 +61,7 @@ patched RTL:
      - +64.0 ps
      - 7,748.0 um2, 5.6%
 
-Both closed with margin. We took the netlist made for 769 ps, because at
+Both closed with margin. The netlist made for 769 ps was taken, because at
 global route it has 3.1 um2 less cell area and 0.7 points less SLVT. It holds
 37,186 cells (12,682 registers), and the sign-off command counts 37,177.
 

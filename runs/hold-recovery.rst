@@ -246,7 +246,7 @@ The release 1.0 power shares come from run pre10 on the same layout. Power
 falls by less than the cells do, because 49.67 mW of the 74.40 mW is the nine
 macros' given power. Leakage stayed at 1.19 mW, because the SLVT share of the
 cells went from 1.9% to 2.8% (clock report) and offsets the buffers removed.
-We did not trace which repair step made those swaps.
+Which repair step made those swaps was not traced.
 Every other target of the specification stays met: SIGNOFF PASS with 29 checks
 and every project check passing but the listed correlation miss, the outline
 and the locked limits unchanged, stage margins (none of 26,259), the scan

@@ -6,7 +6,7 @@ more in control logic, and runs every bench run on each. In ``signoff-8`` five
 of them survived the twelve runs of the main testbench, which sees only the
 ports. Three of them change only when the root clock gate of vclk is open, one
 changes only bits [21:20] of ``FIELD_CP``, and one adds items that produce no
-output. We added a second testbench, ``dei_gate_tb``, registered as an extra
+output. A second testbench, ``dei_gate_tb``, was added, registered as an extra
 bench in the sign-off configuration. It watches the root gate and runs a field
 of more than 2^20 comb samples, and with it every drawn mutant is caught.
 
@@ -105,10 +105,10 @@ Survivors
 
 The earlier record took the ``live_item`` mutant for a reset value of 1. The
 mutated netlist instead ORs the mutant's select into the flip-flop's input, so
-the item flag is 1 at every beat. We also tried the reset value alone in a
+the item flag is 1 at every beat. The reset value alone was also tried in a
 scratch copy of the RTL. It emits one flush item after each vclk reset, which
 sits in the item hold when the first field starts, as a flush item does at
-every field start. We found no port or register sequence that shows it, and
+every field start. No port or register sequence was found that shows it, and
 the ``resets``, ``pauses``, ``gaps`` and ``crossings`` runs, which offer a
 field in the first cycle after a vclk reset, pass on it. The gate testbench
 catches it: after a vclk reset and 5 transfers the gated clock ticks 7 times

@@ -2,9 +2,9 @@ Second review of the plan
 =========================
 
 A second review of the plan raised five cases (DR-15 to DR-19 in the design
-review). We added one bench run or more for each, ran them on the RTL as it
-stood (commit ecd482a) and on the changed RTL (commit cfd64ef), and then ran
-the whole sign-off on the result (``signoff-7``).
+review). One bench run or more was added for each and run on the RTL as it
+stood (commit ecd482a) and on the changed RTL (commit cfd64ef), and
+the whole sign-off then ran on the result (``signoff-7``).
 
 Bench results
 -------------
