@@ -121,11 +121,29 @@ $(eval $(call stage,cts_repair,$(FLOW_DIR)/scan_order.odb $(TIMED),$(HOLD_REPAIR
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts_repair.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
 ifeq ($(ECO),)
 $(eval $(call stage,detail_route,$(FLOW_DIR)/global_route.odb))
-$(eval $(call stage,eco,$(FLOW_DIR)/detail_route.odb $(TIMED),$(HOLD_REPAIR_ARGS)))
+$(eval $(call stage,eco,$(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/detail_route_rcx.spef flow/hold_margin.tcl $(TIMED),$(HOLD_REPAIR_ARGS)))
 else
 include eco/$(ECO)/stages.mk
 endif
-$(eval $(call stage,final,$(FLOW_DIR)/eco.odb $(TIMED)))
+
+# EXTRACTION AS SIGN-OFF EXTRACTS
+# OpenRCX on a stage's DEF with the kit's rules and the platform's cut resistances, as the sign-off
+# command extracts; the ECO stage judges the routed design on detail_route_rcx.spef, and the final
+# report reads final_rcx.spef. The router's own extraction read FF hold up to 2.1 ps better.
+$(FLOW_DIR)/%_rcx.spef: $(FLOW_DIR)/%.odb scripts/extract.tcl $(SETUP_DIR)/rc.tcl
+	EXTRACT_DEF=$(FLOW_DIR)/$*.def EXTRACT_SPEF=$@.new EXTRACT_LENGTHS= \
+	  $(OPENROAD) scripts/extract.tcl > $(FLOW_DIR)/$*_rcx.log 2>&1 || { tail $(FLOW_DIR)/$*_rcx.log; exit 1; }
+	@mv $@.new $@
+
+# FINAL
+# The final database and netlist, their extraction as sign-off extracts, and the report on it
+$(eval $(call inputs,final,flow/final.tcl flow/final_report.tcl scripts/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco.odb $(TIMED),$(ESTIMATE_MODEL)))
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
+	$(RUN_PNR) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$(FLOW_DIR)/final_rcx.spef.new EXTRACT_LENGTHS= \
+	  $(OPENROAD) scripts/extract.tcl > $(FLOW_DIR)/final_rcx.log 2>&1 || { tail $(FLOW_DIR)/final_rcx.log; exit 1; }
+	@mv $(FLOW_DIR)/final_rcx.spef.new $(FLOW_DIR)/final_rcx.spef
+	$(RUN_PNR) flow/final_report.tcl > $(FLOW_DIR)/final_report.log 2>&1 || { tail -20 $(FLOW_DIR)/final_report.log; exit 1; }
 
 floorplan: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place.odb
@@ -300,7 +318,7 @@ CHECKS_DIR := $(abspath build/checks)
 CTS_STAGE = cts_repair
 SCAN_STAGE ?= final
 EXTRACTED = $(CHECKS_DIR)/extraction/final.spef
-PROJECT_CHECKS += reset-sim scan-sim clock-report correlation stage-margins ir-report equiv-final hold-census
+PROJECT_CHECKS += reset-sim scan-sim clock-report correlation stage-margins ir-report equiv-final hold-census hold-agreement
 CHECK_TARGETS = $(PROJECT_CHECKS) project-checks test-project-checks $(EXTRACTED)
 $(CHECK_TARGETS): export CHECKS_DIR := $(CHECKS_DIR)
 $(CHECK_TARGETS): export CHECK_SDC = $(SDC_DIR)/func.sdc
@@ -340,6 +358,31 @@ clock-report: $(FLOW_DIR)/final.odb $(EXTRACTED)
 HOLD_CENSUS_BEFORE ?= scan_order
 hold-census: $(FLOW_DIR)/final.odb $(FLOW_DIR)/$(HOLD_CENSUS_BEFORE).odb
 	HOLD_CENSUS_BEFORE=$(HOLD_CENSUS_BEFORE) scripts/hold_census.sh $(FLOW_DIR)
+
+# The flow's final FF and SS hold figures against a sign-off run's (HOLD_AGREEMENT_RUN, its output
+# folder), within 0.5 ps
+HOLD_AGREEMENT_RUN ?= $(SIGNOFF_OUT)
+.PHONY: hold-agreement test-hold-reports
+hold-agreement: $(FLOW_DIR)/final.odb
+	python3 scripts/hold_agreement.py $(FLOW_DIR)/final_report.txt $(HOLD_AGREEMENT_RUN)/report.json --within 0.5
+
+# Each FF hold endpoint of the final layout as the flow times it, on the router's own extraction or
+# on the extraction as sign-off extracts (HOLD_PARASITICS), against a sign-off run's, worst first
+HOLD_PARASITICS ?= rcx
+.PHONY: hold-compare
+hold-compare: $(FLOW_DIR)/final.odb flow/hold_endpoints.tcl
+	@mkdir -p $(CHECKS_DIR)
+	HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_ENDPOINTS=$(CHECKS_DIR)/hold_endpoints_$(HOLD_PARASITICS).txt \
+	  $(RUN_PNR) flow/hold_endpoints.tcl > $(CHECKS_DIR)/hold_endpoints_$(HOLD_PARASITICS).log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/hold_endpoints_$(HOLD_PARASITICS).log; exit 1; }
+	python3 scripts/hold_compare.py --flow $(CHECKS_DIR)/hold_endpoints_$(HOLD_PARASITICS).txt \
+	  --signoff $(HOLD_AGREEMENT_RUN)/timing/func/FF/sta.tsv $(HOLD_AGREEMENT_RUN)/timing/shift/FF/sta.tsv \
+	  --worst 200 --report $(CHECKS_DIR)/hold_compare_$(HOLD_PARASITICS).txt
+
+# The agreement, the comparison and the layout changes on small cases of their own
+test-hold-reports:
+	tests/check_hold_agreement.sh
+	tests/check_hold_reports.sh
 
 correlation: $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/final.odb $(EXTRACTED)
 	scripts/correlation.sh $^ $(dir $(EXTRACTED))final_lengths.txt
@@ -410,11 +453,11 @@ test-eco-cones: $(SETUP_DIR)/cells.tcl
 
 # The ECO's own project checks. The correlation belongs to the block's flow and stage margins to
 # its tree stage, so neither is run on the ECO.
-ECO1_CHECKS = reset-sim scan-sim clock-report ir-report equiv-final hold-census
+ECO1_CHECKS = reset-sim scan-sim clock-report ir-report equiv-final hold-census hold-agreement
 eco1-checks: eco1 eco1-nets
 	@status=0; for check in $(ECO1_CHECKS); do \
 	  $(ECO1_MAKE) $$check RESET_NETLIST=$(ECO1_DIR)/flow/final.v HOLD_CENSUS_BEFORE=eco1_insert \
-	    IR_CONFIG=signoff/dei_top_eco1.toml || status=1; \
+	    IR_CONFIG=signoff/dei_top_eco1.toml HOLD_AGREEMENT_RUN=$(abspath $(ECO1_SIGNOFF_OUT)) || status=1; \
 	done; exit $$status
 
 # THE 1.3 GHZ GRADE
@@ -471,10 +514,11 @@ test-spare-census:
 
 # The grade's project checks. The hold census goes first, since the clock report takes its skew
 # target from it.
-G13_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final correlation stage-margins spare-census
+G13_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final correlation stage-margins spare-census hold-agreement
 g13-checks: g13
 	@status=0; for check in $(G13_CHECKS); do \
-	  $(G13_MAKE) $$check RESET_NETLIST=$(G13_DIR)/flow/final.v IR_CONFIG=signoff/dei_top_g13.toml SKEW_FROM_CENSUS=1 || status=1; \
+	  $(G13_MAKE) $$check RESET_NETLIST=$(G13_DIR)/flow/final.v IR_CONFIG=signoff/dei_top_g13.toml SKEW_FROM_CENSUS=1 \
+	    HOLD_AGREEMENT_RUN=$(abspath $(G13_SIGNOFF_OUT)) || status=1; \
 	done; \
 	$(G13_MAKE) test-spare-census NO_SPARES_DEF=$(abspath $(FLOW_DIR))/final.def || status=1; \
 	exit $$status
@@ -650,11 +694,12 @@ eco2-keep-report: eco2-src
 # THE DERIVATIVE: CHECKS, VIEWS, PICTURES AND SIGN-OFF
 # The block's project checks on the derivative. The hold census goes first, since the clock report
 # takes its skew target from it.
-M128_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final correlation stage-margins spare-census utilization test-utilization
+M128_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final correlation stage-margins spare-census utilization test-utilization hold-agreement
 .PHONY: m128-checks m128-views m128-pictures m128-signoff
 m128-checks: m128
 	@status=0; for check in $(M128_CHECKS); do \
-	  $(M128_MAKE) $$check RESET_NETLIST=$(M128_DIR)/flow/final.v IR_CONFIG=signoff/dei_top_m128.toml SKEW_FROM_CENSUS=1 || status=1; \
+	  $(M128_MAKE) $$check RESET_NETLIST=$(M128_DIR)/flow/final.v IR_CONFIG=signoff/dei_top_m128.toml SKEW_FROM_CENSUS=1 \
+	    HOLD_AGREEMENT_RUN=$(abspath $(M128_SIGNOFF_OUT)) || status=1; \
 	done; \
 	$(M128_MAKE) test-spare-census NO_SPARES_DEF=$(abspath $(FLOW_DIR))/final.def || status=1; \
 	$(MAKE) test-m128-store-sim || status=1; \

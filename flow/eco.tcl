@@ -1,17 +1,25 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/report.tcl
+source flow/hold_margin.tcl
 set ::clock_tree_built 1
 load_stage detail_route
 define_scenes
 set_propagated_clock [all_clocks]
-foreach scene {slow fast} { read_spef -corner $scene $flow_dir/detail_route.spef }
+# The routed design is judged on its extraction as sign-off extracts (detail_route_rcx.spef). A
+# configuration kept as released (eco_parasitics router) reads the router's own extraction, which
+# it was made on.
+set routed_spef [expr {$eco_parasitics eq "router" ? "$flow_dir/detail_route.spef" : "$flow_dir/detail_route_rcx.spef"}]
+if {![file exists $routed_spef]} { error "no parasitics '$routed_spef'" }
+foreach scene {slow fast} { read_spef -corner $scene $routed_spef }
+puts "eco: parasitics [file tail $routed_spef], hold margin [format %.1f $eco_hold_margin] ps, [expr {$eco_hold_first ? "hold repair ahead of the flavour recovery" : "flavour recovery first"}]"
 
 # FLAVOUR RECOVERY
 # Cells whose paths keep slack go back to slower flavours of the same footprint, so no wire moves.
 # vclk keeps the slack it had on global routes less vt_recovery_window, so that the two stay
 # within the correlation's bound, and never less than the routed stage's margin.
-if {$vt_recovery} {
+proc eco_recovery {} {
+  uplevel #0 {
   # Leakage of the standard cells at SS, without the macros'
   proc leakage_mw {} {
     with_output_to_variable power { report_power -scene slow }
@@ -83,18 +91,20 @@ if {$vt_recovery} {
   set file [open $flow_dir/recovery_report.txt w]
   puts $file "$recovery_before\n$recovery_after"
   close $file
+  }
 }
+if {$vt_recovery && !$eco_hold_first} { eco_recovery }
 
 # VIOLATIONS ON THE ROUTED DESIGN
 set violations {}
 dict for {clock figures} [clock_slacks max slow] {
   if {[lindex $figures 2]} { lappend violations "setup $clock: [lindex $figures 2] endpoints" }
 }
-port_hold_uncertainty 1
+port_hold_uncertainty 1 [expr {$eco_hold_method eq "capture" ? $eco_hold_margin : 0}]
 foreach scene {fast slow} {
   dict for {clock figures} [clock_slacks min $scene] {
     if {[lindex $figures 0] < $eco_hold_margin} {
-      lappend violations [format "hold %s at %s: worst %.1f ps, margin %d ps" $clock $scene [lindex $figures 0] $eco_hold_margin]
+      lappend violations [format "hold %s at %s: worst %.1f ps, margin %.1f ps" $clock $scene [lindex $figures 0] $eco_hold_margin]
     }
   }
 }
@@ -105,6 +115,7 @@ if {$count} { lappend violations "slew and capacitance: $count pins" }
 
 if {![llength $violations]} {
   puts "eco: nothing violates, the routed design stands"
+  if {$vt_recovery && $eco_hold_first} { eco_recovery }
   save_stage eco
   exit
 }
@@ -123,7 +134,15 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_hold $eco_hold_margin
+if {$eco_hold_method eq "capture"} {
+  set hold_lines [hold_margin_repair $eco_hold_margin $eco_short_setup]
+  set file [open $flow_dir/eco_hold_report.txt w]
+  puts $file [join $hold_lines "\n"]
+  close $file
+  puts "eco: [lsearch -inline $hold_lines {hold margin*}]"
+} else {
+  repair_hold $eco_hold_margin
+}
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -159,5 +178,8 @@ detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lind
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# The flavour recovery sees the final hold cells, and swaps flavours alone, so no wire moves.
+if {$vt_recovery && $eco_hold_first} { eco_recovery }
 
 save_stage eco

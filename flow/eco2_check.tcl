@@ -37,7 +37,7 @@ port_hold_uncertainty 1
 foreach scene {fast slow} {
   dict for {clock figures} [clock_slacks min $scene] {
     if {[lindex $figures 0] < $eco_hold_margin} {
-      lappend violations [format "hold %s at %s: worst %.1f ps, margin %d ps" $clock $scene [lindex $figures 0] $eco_hold_margin]
+      lappend violations [format "hold %s at %s: worst %.1f ps, margin %.1f ps" $clock $scene [lindex $figures 0] $eco_hold_margin]
     }
   }
 }

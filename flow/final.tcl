@@ -11,52 +11,9 @@ set_propagated_clock [all_clocks]
 save_stage final
 write_verilog -remove_cells [concat $fill_cells TAPCELL*] $flow_dir/final.v
 
-# EXTRACTED TIMING
-# The kit has one set of extraction rules, so both corners read the same parasitics.
+# THE ROUTER'S OWN EXTRACTION
+# Kept as final_slow.spef and final_fast.spef for ECO 2's binding on the grade, which was made on
+# them. The report and the checks read final_rcx.spef, extracted as sign-off extracts
+# (scripts/extract.tcl, flow/final_report.tcl).
 extract_parasitics -ext_model_file $rcx_rules
-foreach scene {slow fast} {
-  write_spef $flow_dir/final_$scene.spef
-  read_spef -corner $scene $flow_dir/final_$scene.spef
-}
-
-# The router's markers of the last route, the ECO's where it routed
-set drc_file $flow_dir/detail_route_drc.rpt
-if {[file exists $flow_dir/eco_drc.rpt] && [file mtime $flow_dir/eco_drc.rpt] > [file mtime $drc_file]} {
-  set drc_file $flow_dir/eco_drc.rpt
-}
-set file [open $drc_file]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
-
-# LINE-STORE READ
-# The read of the F(n) and F(n-2) stores reaches the window registers in one cycle. It is its own
-# path group, reported at the slow corner on extracted wires with the macro's 10% derate.
-set store_macros {}
-foreach store {current previous} {
-  foreach inst [macros_of_store $store] { lappend store_macros [get_cells [$inst getName]] }
-}
-group_path -name line_store_read -from $store_macros -to [get_cells -filter "is_sequential" u_window.*]
-set line_store_paths [find_timing_paths -scenes slow -path_delay max -from $store_macros \
-                        -to [get_cells -filter "is_sequential" u_window.*] -group_path_count 1]
-if {![llength $line_store_paths]} { error "no line-store read path from the stores to the window" }
-set line_store_slack [get_property [lindex $line_store_paths 0] slack]
-
-# HOLD CELLS
-# Their split by class is the hold census's.
-set hold_cells [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]
-set hold_census "hold cells: $hold_cells"
-
-write_stage_report final $setup_margin(drt) [format "router markers: %d\n\nline-store read at the slow corner: slack %.1f ps\n%s\n\nclock arrivals\n%s" \
-  $markers $line_store_slack $hold_census [clock_spread_report]]
-
-set report_file $flow_dir/final_timing.txt
-file delete $report_file
-report_checks -scenes slow -path_delay max -from $store_macros -to [get_cells -filter "is_sequential" u_window.*] \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report_file
-foreach scene {slow fast} {
-  foreach side {max min} {
-    report_checks -scenes $scene -path_delay $side -group_path_count 3 -format full_clock_expanded \
-      -fields {slew cap fanout} -digits 1 >> $report_file
-  }
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+foreach scene {slow fast} { write_spef $flow_dir/final_$scene.spef }

@@ -9,7 +9,7 @@ if {$stage eq "final"} {
   load_stage final
   define_scenes
   set_propagated_clock [all_clocks]
-  read_spef -corner slow $flow_dir/final_slow.spef
+  read_spef -corner slow $flow_dir/final_rcx.spef
   set scene {-scenes slow}
 } elseif {$stage in {place scan_stitch global_place}} {
   load_stage $stage

@@ -127,11 +127,12 @@ proc port_register_pins {} {
 # The registers that inputs reach are repaired with port_hold_margin on top of the constraints'
 # hold uncertainty, set on their clock pins for the repair alone. Every other path carries the
 # constraints' uncertainty and the margin given.
-proc port_hold_uncertainty {state} {
+# A repair to a margin of its own gives them only what port_hold_margin exceeds it by.
+proc port_hold_uncertainty {state {margin 0}} {
   if {![info exists ::hold_uncertainty]} { error "the constraints set no hold_uncertainty" }
   set pins [get_pins [input_register_pins]]
   if {$state} {
-    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::port_hold_margin}] $pins
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + max(0, $::port_hold_margin - $margin)}] $pins
   } else {
     unset_clock_uncertainty -hold $pins
   }

@@ -100,9 +100,17 @@ set route_setup_miss 20            ;# ps of setup at the slow corner that routin
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# Sign-off reads FF hold 0.5 to 1.8 ps below the flow's final report (release 1.0 and two layouts
-# of release 1.1), so the ECO keeps 3 ps.
-set eco_hold_margin 3              ;# ps, on extracted parasitics
+# The routed design is judged on its extraction as sign-off extracts, on which the flow's hold
+# figures equal sign-off's (runs/hold-margin.rst). A top's flat timing reads hold inside the block
+# worse than the block alone, so every hold endpoint keeps 6 ps over the constraints' uncertainty
+# at sign-off, at FF and SS; the ECO repairs to 7 ps, since its new wires are estimated until they
+# are routed and extracted. Delay cells go at the capture pin, in SLVT where the endpoint has less
+# than eco_short_setup of setup at SS, and ahead of any flavour recovery.
+set eco_hold_margin 7.0            ;# ps, on extracted parasitics and the new cells' estimates
+set eco_parasitics rcx             ;# rcx: extracted as sign-off extracts; router: the router's own
+set eco_hold_method capture        ;# capture: flow/hold_margin.tcl; repair: the tool's hold repair
+set eco_hold_first 1               ;# hold repair ahead of the flavour recovery
+set eco_short_setup 40             ;# ps of setup at SS under which a hold cell is SLVT
 
 # SPARE CELLS
 # None in the block

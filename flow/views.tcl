@@ -44,8 +44,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views/dei_top_$corner.spef
+# The final layout's extraction as sign-off extracts; the kit has one rule set for every corner.
+if {![file exists $flow_dir/final_rcx.spef]} { error "no parasitics '$flow_dir/final_rcx.spef'" }
+file copy -force $flow_dir/final_rcx.spef $views/dei_top_$corner.spef
 read_spef $views/dei_top_$corner.spef
 
 # TIMING MODEL

@@ -12,7 +12,7 @@ fail() {
 [ -n "$folder" ] || fail "no database folder given"
 [ -d "$folder" ] || fail "no database folder '$folder'"
 before=${HOLD_CENSUS_BEFORE:-cts}
-for file in final.odb final_slow.spef final_fast.spef $before.odb; do
+for file in final.odb final_rcx.spef $before.odb; do
   [ -f "$folder/$file" ] || fail "no file '$folder/$file'"
 done
 setup=$folder/setup

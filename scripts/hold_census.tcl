@@ -15,12 +15,10 @@ load_stage $stage
 define_scenes
 set_propagated_clock [all_clocks]
 if {$part eq "after"} {
-  foreach scene {slow fast} {
-    set spef $::flow_dir/final_$scene.spef
-    if {![file exists $spef]} { error "no parasitics '$spef'" }
-    read_spef -corner $scene $spef
-  }
-  set parasitics "extracted final_slow.spef and final_fast.spef"
+  set spef $::flow_dir/final_rcx.spef
+  if {![file exists $spef]} { error "no parasitics '$spef'" }
+  foreach scene {slow fast} { read_spef -corner $scene $spef }
+  set parasitics "final_rcx.spef, extracted as sign-off extracts"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimates"

@@ -32,6 +32,13 @@ figure = "power_mw"
 [[goal]]
 figure = "synth_cells"
 
+# HOLD MARGIN
+# A chip top's flat timing reads hold inside the block worse than the block alone, so every hold
+# endpoint keeps 6 ps over the constraints' uncertainty (doc/flow.rst, ECO hold margin).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # BENCHES
 
 # The root clock gate is watched from inside the design, which the main bench may not do.

@@ -27,6 +27,6 @@ $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/eco1_route.inputs
 	$(RUN_PNR) flow/eco1_route.tcl > $(FLOW_DIR)/eco1_route.log 2>&1 || { tail -20 $(FLOW_DIR)/eco1_route.log; exit 1; }
 
 # The block's ECO stage, with the wiring of every net that it does not route again held.
-$(eval $(call inputs,eco,flow/eco1_repair.tcl flow/eco.tcl flow/eco_hold.tcl $(FLOW_COMMON) $(FLOW_DIR)/detail_route.odb $(TIMED),$(HOLD_REPAIR_ARGS) $(ESTIMATE_MODEL)))
+$(eval $(call inputs,eco,flow/eco1_repair.tcl flow/eco.tcl flow/eco_hold.tcl flow/hold_margin.tcl $(FLOW_COMMON) $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/detail_route_rcx.spef $(TIMED),$(HOLD_REPAIR_ARGS) $(ESTIMATE_MODEL)))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	NETLIST=$(FLOW_DIR)/synth/synth.v $(RUN_PNR) flow/eco1_repair.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }

@@ -26,3 +26,12 @@ set spare_cells_of_cluster {
   tiehi TIEHIx1_ASAP7_75t_R   1
   tielo TIELOx1_ASAP7_75t_R   1
 }
+
+# ECO
+# The grade is release 2.0's base, whose masks the premium SoC holds, and is built as released: its
+# ECO stage keeps the router's own extraction, the tool's hold repair at 3 ps and the flavour
+# recovery ahead of it. Its 6 ps margin is ECO 2's metal-only change on that base.
+set eco_hold_margin 3.0
+set eco_parasitics router
+set eco_hold_method repair
+set eco_hold_first 0
