@@ -102,10 +102,22 @@ DRC of the GDS is clean.
 
 The grid below M8 is the block's with M5 straps across the row, so that each
 macro's M4 supply pins are crossed. The band under the 84 um macros is 49.92
-um deep and the east end, x 125.7 to 175.0 um, is at full height. The input
-register sits under the history macro at the west pins, each window head at
-the foot of its pair's channel, and the cadence unit, the register file and
-the output register in the east end. Pass-through stage two (288 registers
+um deep and the east end, x 125.7 to 175.0 um, is at full height. No region
+or fence guides a unit: the global placement script places only pass-through
+stage two, and the placer arranges the rest by its nets. In the layout that
+is signed off (``runs/m128_placement.png``) the register file ``u_regs``
+fills the band's west end under the history macro, beside the ``reg_`` pins
+of the west edge; the cadence unit ``u_cadence`` spreads along the south of
+the band and into its south-west corner; the motion detector, the
+interpolators, the film blend and the output register ``u_out`` stand in the
+east end, ``u_out`` at the east edge by the ``scl_`` pins. The input register
+``u_in`` stands in the pin channels beside the F(n) macros and under them,
+and each window head at the foot of its pair's channel. Release 3.0's record put the
+cadence unit and the register file in the east end as well, which no
+script asked for and the layout does not show. They were not guided there
+because nothing called for it: timing closed with the placer's own
+arrangement (vclk +86.1 ps at SS), and the register file beside its own
+pins keeps the ``cfg_clk`` register bus short. Pass-through stage two (288 registers
 and their inverters) stands FIRM in the top twelve rows of the band, under
 its pins' x, with its output buffers beside the registers, and its wires
 cross the 84 um macros on M5 and M7.

@@ -34,13 +34,14 @@ except = [
 ]
 
 # ECO TARGETS
-# Derived from the change in runs/eco1.rst. The patch holds 131 cells of the new netlist (119
-# gates and 12 registers); the sweep removes the 91 gates of the old cones; the repair resizes
-# three input buffers and adds no cell. The nets whose pins change are the 460 that the insert
-# stage lists (131 new and 329 reconnected), and the 91 nets of removed drivers count as rerouted
-# too. The router holds every other net's wiring and lets go only those that shut a new cell in or
-# lie within 0.1 um of a violation that it cannot mend around them: 30 of them changed, and the
-# repair rerouted the 4 nets of its resized buffers. Each of these 34 is listed in runs/eco1.rst.
+# Derived again for release 3.1 from the reports that come before each route (run eco1-31-a): the
+# patch holds 131 cells of the new netlist (119 gates and 12 registers), the sweep removes the 91
+# gates of the old cones, and ECO 1's own hold stage at the block's 7 ps margin adds 4 delay cells
+# at their capture pins, with 8 nets. The insert stage lists 460 nets with changed pins, and the 91
+# nets of removed drivers count as rerouted too. The router holds every other net's wiring and lets
+# go only those that shut a new cell in or lie within 0.1 um of a violation that it cannot mend
+# around: 29 of them changed in eco1-31-a, and twice that is allowed. Release 1.2's bound of 585
+# had no room for the hold stage.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -49,15 +50,22 @@ max = 0
 figure = "cells_removed"
 max = 91
 
-# Twice the patch's 131 cells, and no repair cell
+# Twice the patch's 131 cells, the 4 hold cells among them
 [[goal]]
 figure = "cells_added"
 max = 262
 
-# 460 nets with changed pins, 91 nets removed with their drivers, 34 more
+# 460 and 8 nets with changed pins, 91 nets removed with their drivers, 58 more
 [[goal]]
 figure = "nets_rerouted"
-max = 585
+max = 617
+
+# HOLD MARGIN
+# A chip top's flat timing reads hold inside the block worse than the block alone, so every hold
+# endpoint keeps 6 ps over the constraints' uncertainty (doc/flow.rst, ECO hold margin).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
 
 # BENCHES
 
