@@ -384,6 +384,17 @@ test-hold-reports:
 	tests/check_hold_agreement.sh
 	tests/check_hold_reports.sh
 
+# The 10 um windows that the sign-off DRC runs in DRC_RUNS (their output folders) checked, their
+# union and the windows that none checked
+DRC_RUNS ?=
+.PHONY: drc-windows test-drc-windows
+drc-windows:
+	@test -n "$(DRC_RUNS)" || { echo "drc-windows: FAIL: DRC_RUNS is not set"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/drc_windows.py $(DRC_RUNS) --report $(CHECKS_DIR)/drc_windows.txt
+test-drc-windows:
+	tests/check_drc_windows.sh
+
 correlation: $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/final.odb $(EXTRACTED)
 	scripts/correlation.sh $^ $(dir $(EXTRACTED))final_lengths.txt
 
@@ -545,10 +556,13 @@ ECO2_MAKE = $(MAKE) ECO=eco2 GRADE=g13 FLOW_DIR=$(ECO2_DIR)/flow DESIGN=eco/eco2
 .PHONY: eco2-synth
 eco2-synth: eco2-src
 	$(ECO2_MAKE) synth
-.PHONY: eco2 eco2-bind
+.PHONY: eco2 eco2-bind eco2-hold
 eco2-bind: eco2-src
 	$(ECO2_MAKE) $(ECO2_DIR)/flow/eco2_bind.odb
 	@head -3 $(ECO2_DIR)/flow/eco2_bind.txt
+eco2-hold: eco2-src
+	$(ECO2_MAKE) $(ECO2_DIR)/flow/eco2_hold1.odb
+	@head -3 $(ECO2_DIR)/flow/eco2_hold1.txt
 eco2: g13 eco2-src
 	$(ECO2_MAKE) gds
 	@cat $(ECO2_DIR)/flow/final_report.txt
@@ -579,7 +593,7 @@ test-mask-report:
 # The nets that ECO 2 changed or rerouted against the grade's final DEF, its used spares and new
 # wires in a picture for runs/, and its own project checks. Stage margins belong to a tree stage
 # and the correlation to the grade's flow, so neither is run on ECO 2.
-.PHONY: eco2-nets eco2-picture eco2-checks eco2-views eco2-signoff
+.PHONY: eco2-nets eco2-picture eco2-hold-picture eco2-checks eco2-views eco2-signoff
 eco2-nets: eco2
 	@mkdir -p $(ECO2_DIR)/checks
 	python3 scripts/eco_nets.py $(G13_DIR)/flow/final.def $(ECO2_DIR)/flow/final.def --report $(ECO2_DIR)/checks/eco2_nets.txt
@@ -588,6 +602,12 @@ eco2-picture: eco2 flow/eco2_picture.tcl
 	PICTURE_DEF=$(ECO2_DIR)/flow/final.def PICTURE=runs/eco2_spares.png ECO_CELLS=$(ECO2_DIR)/flow/eco2_touched.tcl \
 	  PICTURE_RESOLUTION=0.05 $(OPENROAD) -gui flow/eco2_picture.tcl > $(ECO2_DIR)/picture.log 2>&1 || { tail $(ECO2_DIR)/picture.log; exit 1; }
 	@grep "^new cells" $(ECO2_DIR)/picture.log
+
+# The hold margin's spares and wires over the whole core
+eco2-hold-picture: eco2 flow/eco2_picture.tcl
+	PICTURE_DEF=$(ECO2_DIR)/flow/final.def PICTURE=runs/eco2_hold.png ECO_CELLS=$(ECO2_DIR)/flow/eco2_hold_touched.tcl \
+	  PICTURE_RESOLUTION=0.1 $(OPENROAD) -gui flow/eco2_picture.tcl > $(ECO2_DIR)/hold_picture.log 2>&1 || { tail $(ECO2_DIR)/hold_picture.log; exit 1; }
+	@grep "^new cells" $(ECO2_DIR)/hold_picture.log
 
 ECO2_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final spare-census mask-report
 # The tests of the reset simulation's ECO 2 cases and of the mask report run here too, and the

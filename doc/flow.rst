@@ -164,17 +164,44 @@ uncertainty, which sign-off applies too, and adds a stage margin on top:
    * - After the tree and at global route, on estimates
      - 0 ps
      - the ECO mends what extraction then shows
-   * - ECO, on extracted parasitics
-     - 3 ps
-     - sign-off reads FF hold 0.5 to 1.8 ps below the flow's final report
+   * - ECO, on extracted parasitics (``eco_hold_margin``)
+     - 7 ps
+     - 6 ps at sign-off for a chip top's flat timing, and 1 ps for the new
+       cells' wires, which are estimated until they are routed
    * - Registers that inputs reach, every repair
-     - 8 ps more
+     - 8 ps more, or 8 ps in all at the ECO
      - a top's tree sets the neighbours' clocks, and so the hold at the ports
 
 The port margin is set as hold uncertainty on those registers' clock pins for
 the repair alone. The hold repair's option to leave ends that already meet the
 margin alone stands in ``tools/tools.mk`` (``HOLD_REPAIR_ARGS``), because
 without it the repair pads them by its own choice.
+
+ECO hold margin. A chip top times the block flat with its own clock tree, and
+reads hold inside the block worse than the block alone. The block keeps 6 ps
+at sign-off on every hold endpoint, functional and shift, at FF and SS, over
+the 8 ps uncertainty, and the flat harness (``make flat-harness``,
+``runs/hold-margin.rst``) measures the loss against that figure. The ECO stage
+times the routed design on its extraction as sign-off extracts
+(``scripts/extract.tcl``, OpenRCX with the platform's cut resistances), on
+which the flow's final hold figures equal sign-off's within 0.5 ps on every
+configuration (``make hold-agreement``). The router's own extraction gave the
+clock wires and the macro inputs less delay, and read FF hold up to 1.9 ps
+better than sign-off. The 1 ps on top of the 6 ps covers the new cells' wires,
+which the ECO times on estimates: the routed and extracted layouts came out
+0.0 to 0.4 ps under the 7 ps. The registers that inputs reach keep their
+8 ps, which already exceeds the margin, so the ECO adds only what the margin
+exceeds it by.
+
+The ECO's delay cells (``flow/hold_margin.tcl``) go in front of the endpoint's
+own pin, placed at that pin, so that no other path from the launching register
+slows. The cell is HB1xp67 in RVT, or in SLVT where the endpoint has less than
+40 ps of setup at SS (``eco_short_setup``): at 10 ps slew SLVT adds 13.3 ps at
+FF for 23.3 ps at SS, RVT 17.9 ps for 35.6 ps. A cell that would take its
+endpoint's setup below 0 is taken out again and the endpoint is listed. The
+hold repair runs ahead of any flavour recovery, which then sees the final
+cells. ``final_hold_cells.txt`` lists each cell with its endpoint's hold and
+setup on the extracted layout.
 
 Release 1.0 repaired every path to 10 ps on estimates and 8 ps on extracted
 parasitics, on the strength of a flat-timing observation from outside this
@@ -269,13 +296,18 @@ changes. Settings are named as they stand in ``flow/settings.tcl``.
      - ``flow/detail_route.tcl``
      - ``global_route``; ``detail_route`` and its SPEF
      - ``signal_layers``, ``fill_cells``
+   * - Extraction of the routed design
+     - ``scripts/extract.tcl``
+     - ``detail_route``; ``detail_route_rcx.spef``
+     - the kit's rules, the platform's cut resistances
    * - ECO
-     - ``flow/eco.tcl``
-     - ``detail_route``; ``eco``
-     - ``eco_hold_margin``
+     - ``flow/eco.tcl``, ``flow/hold_margin.tcl``
+     - ``detail_route`` and ``detail_route_rcx.spef``; ``eco``
+     - ``eco_hold_margin``, ``eco_short_setup``, ``eco_parasitics``,
+       ``eco_hold_method``, ``eco_hold_first``
    * - Final
-     - ``flow/final.tcl``
-     - ``eco``; ``final``, ``final.v``, SPEF per corner, reports
+     - ``flow/final.tcl``, ``scripts/extract.tcl``, ``flow/final_report.tcl``
+     - ``eco``; ``final``, ``final.v``, ``final_rcx.spef``, reports
      - detailed-route margin
    * - GDS
      - ``flow/merge_gds.py``

@@ -25,7 +25,7 @@ step() {
 step function signoff run signoff/dei_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step place_check make place-check
 step place_check_tests make test-checks
-step hold_report_tests make test-hold-reports
+step report_tests make test-hold-reports test-drc-windows
 step equivalence make equiv EQUIV_STAGE=scan_stitch
 step early_signoff signoff run signoff/dei_top.toml --early build/flow/scan_stitch.def
 
