@@ -443,6 +443,11 @@ eco1: $(FLOW_DIR)/final.odb eco1-src
 	@cat $(ECO1_DIR)/flow/eco1_insert.txt | head -3
 	@cat $(ECO1_DIR)/flow/final_report.txt
 
+# ECO 1's hand-off views and their checks
+.PHONY: eco1-views
+eco1-views: eco1
+	$(ECO1_MAKE) views views-check VIEWS_CHECK_DIR=$(ECO1_DIR)/views-check
+
 # The ECO's new cells highlighted in the area that holds them, committed under runs/
 .PHONY: eco1-picture
 eco1-picture: eco1 flow/eco_picture.tcl
@@ -603,6 +608,19 @@ eco2-picture: eco2 flow/eco2_picture.tcl
 	  PICTURE_RESOLUTION=0.05 $(OPENROAD) -gui flow/eco2_picture.tcl > $(ECO2_DIR)/picture.log 2>&1 || { tail $(ECO2_DIR)/picture.log; exit 1; }
 	@grep "^new cells" $(ECO2_DIR)/picture.log
 
+# The hold margin adds no function: the final netlist is proven equal to the gates' routed one at
+# every register, macro and output pin.
+.PHONY: eco2-hold-equal
+ECO2_EQUAL_BEFORE ?= $(ECO2_DIR)/flow/eco2_gates.v
+ECO2_EQUAL_AFTER ?= $(ECO2_DIR)/flow/final.v
+eco2-hold-equal: eco2
+	@mkdir -p $(ECO2_DIR)/checks/hold_equal
+	libs=$$(echo 'source $(ECO2_DIR)/flow/setup/libs.tcl; puts $$lib_slow' | tclsh); \
+	python3 scripts/eco_cones.py --equal --routed $(ECO2_EQUAL_BEFORE) --changed $(ECO2_EQUAL_AFTER) \
+	  --patch $(ECO2_DIR)/checks/hold_equal/patch.tcl --report $(ECO2_DIR)/checks/hold_equal.txt --work $(ECO2_DIR)/checks/hold_equal \
+	  --free 'scan_out*' --spares 'spare_*' $$libs > $(ECO2_DIR)/checks/hold_equal.log 2>&1 || { tail $(ECO2_DIR)/checks/hold_equal.log; exit 1; }
+	@tail -1 $(ECO2_DIR)/checks/hold_equal.log
+
 # The hold margin's spares and wires over the whole core
 eco2-hold-picture: eco2 flow/eco2_picture.tcl
 	PICTURE_DEF=$(ECO2_DIR)/flow/final.def PICTURE=runs/eco2_hold.png ECO_CELLS=$(ECO2_DIR)/flow/eco2_hold_touched.tcl \
@@ -610,8 +628,8 @@ eco2-hold-picture: eco2 flow/eco2_picture.tcl
 	@grep "^new cells" $(ECO2_DIR)/hold_picture.log
 
 ECO2_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final spare-census mask-report
-# The tests of the reset simulation's ECO 2 cases and of the mask report run here too, and the
-# function's coverage and mutants run in ECO 2's sign-off.
+# The tests of the reset simulation's ECO 2 cases and of the mask report, and the hold margin's
+# proof, run here too, and the function's coverage and mutants run in ECO 2's sign-off.
 eco2-checks: eco2 eco2-nets
 	@status=0; for check in $(ECO2_CHECKS); do \
 	  $(ECO2_MAKE) $$check RESET_NETLIST=$(ECO2_DIR)/flow/final.v RESET_DEFINES=+define+CUT_AT_RESET \
@@ -620,6 +638,7 @@ eco2-checks: eco2 eco2-nets
 	done; \
 	$(MAKE) test-eco2-reset-sim || status=1; \
 	$(ECO2_MAKE) test-mask-report || status=1; \
+	$(MAKE) eco2-hold-equal || status=1; \
 	exit $$status
 
 eco2-views: eco2

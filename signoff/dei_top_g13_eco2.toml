@@ -51,14 +51,18 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["M8", "M9"]
 
 # ECO TARGETS
-# Derived before the route from the binding report of eco2-a. No cell may change, so each cell
-# figure is 0. The nets whose pins change are 23: the 10 outputs of the spare gates, the 9 nets
-# that gain or lose pins (the two select registers' outputs, one reset copy and one inverted
-# reset copy, the three since next-state nets, the read-back's bit-8 net and the qualified ID
-# select), the two inverted reset copies that hand their loads to keep, and the tie nets of the
-# two clusters used. The router holds every other net's wiring and lets go only a net that shuts
-# a used spare's pin in or lies within 0.1 um of a violation it cannot mend around; 20 are allowed
-# for those, two for each spare gate, against ECO 1's 30 for 131 new cells placed among routed ones.
+# Derived before the route from the binding reports: the gates' of eco2-a, the hold margin's of
+# both its passes. No cell may change, so each cell figure is 0. The gates change the pins of 23
+# nets: the 10 outputs of the spare gates, the 9 nets that gain or lose pins (the two select
+# registers' outputs, one reset copy and one inverted reset copy, the three since next-state nets,
+# the read-back's bit-8 net and the qualified ID select), the two inverted reset copies that hand
+# their loads to keep, and the tie nets of the two clusters used. The hold margin binds 42 spare
+# BUFx4 and 22 pairs of spare INVx2 in its two passes (62 and 2 endpoints) and changes the pins of
+# 169 nets: the 86 spare outputs, the 62 nets that hand their endpoints to spares (two of them hand
+# two), and the tie nets of the 21 clusters whose spares it takes. One of those tie nets is the
+# gates', so 191 nets are counted in all. The router holds every other net's wiring and lets go
+# only a net that shuts a used spare's pin in or lies within 0.1 um of a violation that it cannot
+# mend around; two are allowed for each spare cell used, 192 for the 96, as for the gates alone.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -75,10 +79,16 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 23 nets with changed pins and an allowance of 20
+# 191 nets with changed pins and an allowance of 192
 [[goal]]
 figure = "nets_rerouted"
-max = 43
+max = 383
+
+# A top's flat timing reads hold inside the block 4 to 6 ps worse than the block alone, so every
+# hold endpoint keeps 6 ps over the constraints' uncertainty, in both modes and at both corners.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
 
 # The grade's bound on workload power
 [[goal]]

@@ -43,7 +43,31 @@ $(eval $(call inputs,eco2_route,flow/eco2_route.tcl flow/eco_hold.tcl $(FLOW_COM
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/eco2_route.inputs
 	$(RUN_PNR) flow/eco2_route.tcl > $(FLOW_DIR)/eco2_route.log 2>&1 || { tail -20 $(FLOW_DIR)/eco2_route.log; exit 1; }
 
-# Timing and limits on the routed change; no repair cell may be added.
-$(eval $(call inputs,eco,flow/eco2_check.tcl $(FLOW_COMMON) $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/cones.txt $(TIMED),))
+# Timing and limits on the routed gates, on their extraction; no repair cell may be added. The
+# checked database starts the hold margin.
+$(eval $(call inputs,eco2_gates,flow/eco2_check.tcl eco/eco2/settings.tcl $(FLOW_COMMON) $(FLOW_DIR)/detail_route.odb \
+  $(FLOW_DIR)/detail_route_rcx.spef $(FLOW_DIR)/cones.txt $(TIMED),))
+$(FLOW_DIR)/eco2_gates.odb: $(FLOW_DIR)/eco2_gates.inputs
+	ECO2_CHECK=gates $(RUN_PNR) flow/eco2_check.tcl > $(FLOW_DIR)/eco2_gates.log 2>&1 || { tail -20 $(FLOW_DIR)/eco2_gates.log; exit 1; }
+
+# HOLD MARGIN
+# Spare buffers and inverter pairs at the capture pins of the endpoints below the margin, bound on
+# the extraction of the stage before and routed with every other net held. The second pass takes
+# the endpoints that the first pass's new wires took below the margin.
+define hold_pass
+$(eval $(call inputs,eco2_hold$(1),flow/eco2_hold.tcl eco/eco2/settings.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(2).odb \
+  $(FLOW_DIR)/$(2)_rcx.spef $(TIMED),$(ESTIMATE_MODEL)))
+$(FLOW_DIR)/eco2_hold$(1).odb: $(FLOW_DIR)/eco2_hold$(1).inputs
+	ECO2_HOLD_PASS=$(1) $(RUN_PNR) flow/eco2_hold.tcl > $(FLOW_DIR)/eco2_hold$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/eco2_hold$(1).log; exit 1; }
+$(eval $(call inputs,eco2_hold$(1)_route,flow/eco2_hold_route.tcl flow/eco_hold.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco2_hold$(1).odb,))
+$(FLOW_DIR)/eco2_hold$(1)_route.odb: $(FLOW_DIR)/eco2_hold$(1)_route.inputs
+	ECO2_HOLD_PASS=$(1) $(RUN_PNR) flow/eco2_hold_route.tcl > $(FLOW_DIR)/eco2_hold$(1)_route.log 2>&1 || { tail -20 $(FLOW_DIR)/eco2_hold$(1)_route.log; exit 1; }
+endef
+$(eval $(call hold_pass,1,eco2_gates))
+$(eval $(call hold_pass,2,eco2_hold1_route))
+
+# The check at the margin saves the database that the final stage reads.
+$(eval $(call inputs,eco,flow/eco2_check.tcl eco/eco2/settings.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco2_hold2_route.odb \
+  $(FLOW_DIR)/eco2_hold2_route_rcx.spef $(TIMED),))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
-	$(RUN_PNR) flow/eco2_check.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	ECO2_CHECK=hold ECO2_HOLD_PASS=2 $(RUN_PNR) flow/eco2_check.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
