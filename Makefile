@@ -318,7 +318,8 @@ CHECKS_DIR := $(abspath build/checks)
 CTS_STAGE = cts_repair
 SCAN_STAGE ?= final
 EXTRACTED = $(CHECKS_DIR)/extraction/final.spef
-PROJECT_CHECKS += reset-sim scan-sim clock-report correlation stage-margins ir-report equiv-final hold-census hold-agreement
+PROJECT_CHECKS += reset-sim scan-sim clock-report correlation stage-margins ir-report equiv-final hold-census hold-agreement \
+                  flat-harness
 CHECK_TARGETS = $(PROJECT_CHECKS) project-checks test-project-checks $(EXTRACTED)
 $(CHECK_TARGETS): export CHECKS_DIR := $(CHECKS_DIR)
 $(CHECK_TARGETS): export CHECK_SDC = $(SDC_DIR)/func.sdc
@@ -383,6 +384,24 @@ hold-compare: $(FLOW_DIR)/final.odb flow/hold_endpoints.tcl
 test-hold-reports:
 	tests/check_hold_agreement.sh
 	tests/check_hold_reports.sh
+
+# FLAT HARNESS
+# The final netlist and its extraction timed flat under a top clock tree, with the neighbours'
+# registers at the ports, against the block alone, in the functional mode at FF and SS, one
+# corner a session. It fails on any internal hold endpoint below 0 flat. The targets have no file
+# prerequisites, so that they never start a layout; the script checks its inputs.
+FLAT_HARNESS_DIR ?= $(abspath build/harness)/$(subst /,_,$(patsubst $(abspath build)/%,%,$(FLOW_DIR)))
+.PHONY: flat-harness test-flat-harness m128-flat-harness eco1-flat-harness eco2-flat-harness
+flat-harness:
+	scripts/flat_harness.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/final_rcx.spef $(DESIGN) both $(FLAT_HARNESS_DIR)
+test-flat-harness:
+	CHECKS_DIR=$(CHECKS_DIR) tests/check_flat_harness.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/final_rcx.spef $(DESIGN)
+m128-flat-harness:
+	$(M128_MAKE) flat-harness
+eco1-flat-harness:
+	$(ECO1_MAKE) flat-harness
+eco2-flat-harness:
+	$(ECO2_MAKE) flat-harness
 
 # The 10 um windows that the sign-off DRC runs in DRC_RUNS (their output folders) checked, their
 # union and the windows that none checked
@@ -469,7 +488,7 @@ test-eco-cones: $(SETUP_DIR)/cells.tcl
 
 # The ECO's own project checks. The correlation belongs to the block's flow and stage margins to
 # its tree stage, so neither is run on the ECO.
-ECO1_CHECKS = reset-sim scan-sim clock-report ir-report equiv-final hold-census hold-agreement
+ECO1_CHECKS = reset-sim scan-sim clock-report ir-report equiv-final hold-census hold-agreement flat-harness
 eco1-checks: eco1 eco1-nets
 	@status=0; for check in $(ECO1_CHECKS); do \
 	  $(ECO1_MAKE) $$check RESET_NETLIST=$(ECO1_DIR)/flow/final.v HOLD_CENSUS_BEFORE=eco1_insert \
@@ -627,14 +646,16 @@ eco2-hold-picture: eco2 flow/eco2_picture.tcl
 	  PICTURE_RESOLUTION=0.1 $(OPENROAD) -gui flow/eco2_picture.tcl > $(ECO2_DIR)/hold_picture.log 2>&1 || { tail $(ECO2_DIR)/hold_picture.log; exit 1; }
 	@grep "^new cells" $(ECO2_DIR)/hold_picture.log
 
-ECO2_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final spare-census mask-report
+ECO2_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final spare-census mask-report \
+              hold-agreement flat-harness
 # The tests of the reset simulation's ECO 2 cases and of the mask report, and the hold margin's
 # proof, run here too, and the function's coverage and mutants run in ECO 2's sign-off.
 eco2-checks: eco2 eco2-nets
 	@status=0; for check in $(ECO2_CHECKS); do \
 	  $(ECO2_MAKE) $$check RESET_NETLIST=$(ECO2_DIR)/flow/final.v RESET_DEFINES=+define+CUT_AT_RESET \
 	    HOLD_CENSUS_BEFORE=eco2_bind IR_CONFIG=signoff/dei_top_g13_eco2.toml SKEW_FROM_CENSUS=1 SPARE_CENSUS_ARGS=--left \
-	    MASK_START=$(G13_DIR)/flow/final.gds MASK_GDS=$(ECO2_DIR)/flow/final.gds || status=1; \
+	    MASK_START=$(G13_DIR)/flow/final.gds MASK_GDS=$(ECO2_DIR)/flow/final.gds \
+	    HOLD_AGREEMENT_RUN=$(abspath $(ECO2_SIGNOFF_OUT)) || status=1; \
 	done; \
 	$(MAKE) test-eco2-reset-sim || status=1; \
 	$(ECO2_MAKE) test-mask-report || status=1; \
@@ -733,7 +754,8 @@ eco2-keep-report: eco2-src
 # THE DERIVATIVE: CHECKS, VIEWS, PICTURES AND SIGN-OFF
 # The block's project checks on the derivative. The hold census goes first, since the clock report
 # takes its skew target from it.
-M128_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final correlation stage-margins spare-census utilization test-utilization hold-agreement
+M128_CHECKS = hold-census clock-report reset-sim scan-sim ir-report equiv-final correlation stage-margins spare-census utilization test-utilization hold-agreement \
+              flat-harness
 .PHONY: m128-checks m128-views m128-pictures m128-signoff
 m128-checks: m128
 	@status=0; for check in $(M128_CHECKS); do \

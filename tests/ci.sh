@@ -38,6 +38,8 @@ step eco_cones_tests make test-eco-cones
 # checks, and the flavour gain's tests. Its function at 769 ps runs in its sign-off (make signoff).
 step g13_place_check make g13-place-check
 step vt_gain_tests tests/check_vt_gain.sh
+# The block's final layout is built for the grade's pins, so the flat harness's bad cases run on it.
+step flat_harness_tests make test-flat-harness
 
 # ECO 2: its patched sources with their design check, and the mask report's tests. Its bench,
 # coverage, mutants, layout and the tests of its reset cases run in make signoff.
