@@ -2,12 +2,13 @@
 """Which 10 um windows of the die the sign-off DRC runs checked, and which none did.
 
 The die is divided into equal windows of about 10 um (18 x 14 on the block, 9.96 x 9.87 um).
-Each run folder's drc/window*.gds is one window's clip. Its window is the grid square that holds
-the centres of most of its shapes, since a clip also keeps whole the wires that cross its window
-and the cells at its edge. The die is the first clip's top cell extent. The report gives each
-run's windows, their union and every window that no run checked. It fails on a run without
-clips, a clip whose shapes no square holds the most of by twice the next, two clips of one run
-in one window, or runs with different dies.
+Each run folder's drc/window*.gds is one window's clip, which reaches about a micron past its
+window. Its window is the square that, grown by that halo, holds the most of its shapes whole,
+and at least nine tenths of them; shapes longer than a window (wires that cross it) are left
+out. The die is the first clip's top cell extent. The report gives each run's windows, their
+union and every window that no run checked. It fails on a run without clips, a clip whose
+shapes no square holds so or two squares hold alike, two clips of one run in one window, or
+runs with different dies.
 """
 import argparse
 import glob
@@ -22,34 +23,44 @@ def fail(message):
     sys.exit(f"drc-windows: FAIL: {message}")
 
 
-def clip_window(path, pitch):
+def clip_window(path, pitch, halo):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     die = top.dbbox()
-    width = die.width() / math.ceil(die.width() / pitch)
-    height = die.height() / math.ceil(die.height() / pitch)
-    votes = {}
+    columns = math.ceil(die.width() / pitch)
+    rows = math.ceil(die.height() / pitch)
+    width, height = die.width() / columns, die.height() / rows
+    boxes = []
     for index in layout.layer_indexes():
         shapes = top.begin_shapes_rec(index)
         while not shapes.at_end():
             box = shapes.shape().dbbox().transformed(shapes.dtrans())
-            if box.width() < die.width() and box.height() < die.height():
-                center = box.center()
-                square = (int((center.x - die.left) // width), int((center.y - die.bottom) // height))
-                votes[square] = votes.get(square, 0) + 1
+            if box.width() < width and box.height() < height:
+                boxes.append((box.left - die.left, box.bottom - die.bottom, box.right - die.left, box.top - die.bottom))
             shapes.next()
-    if not votes:
+    if not boxes:
         fail(f"{path}: no shapes to place the window")
+    votes = {}
+    for left, bottom, right, top_edge in boxes:
+        for column in range(int((left - halo) // width), int((right + halo) // width) + 1):
+            for row in range(int((bottom - halo) // height), int((top_edge + halo) // height) + 1):
+                if (left >= column * width - halo and right <= (column + 1) * width + halo
+                        and bottom >= row * height - halo and top_edge <= (row + 1) * height + halo):
+                    votes[(column, row)] = votes.get((column, row), 0) + 1
     ranked = sorted(votes.items(), key=lambda item: -item[1])
-    if len(ranked) > 1 and ranked[1][1] * 2 > ranked[0][1]:
-        fail(f"{path}: no window holds most of its shapes ({ranked[0][1]} and {ranked[1][1]})")
+    counts = ", ".join(f"{count}" for _, count in ranked[:2]) or "none"
+    if not ranked or ranked[0][1] < 0.9 * len(boxes):
+        fail(f"{path}: no window holds nine tenths of its {len(boxes)} shapes (the most: {counts})")
+    if len(ranked) > 1 and ranked[0][1] - ranked[1][1] < 0.005 * len(boxes):
+        fail(f"{path}: two windows hold its {len(boxes)} shapes alike ({counts})")
     return ranked[0][0], die
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("runs", nargs="+", help="sign-off output folders of DRC runs")
 parser.add_argument("--pitch", type=float, default=10.0, help="nominal window size, um")
+parser.add_argument("--halo", type=float, default=1.5, help="um that a clip reaches past its window")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
 
@@ -61,7 +72,7 @@ for run in args.runs:
         fail(f"no window clips in {run}/drc")
     windows = set()
     for clip in clips:
-        window, extent = clip_window(clip, args.pitch)
+        window, extent = clip_window(clip, args.pitch, args.halo)
         if die is None:
             die = extent
         elif (extent.width(), extent.height()) != (die.width(), die.height()):

@@ -43,6 +43,6 @@ clips twice 0.5 0.5 1 2 3 && clips twice 1.5 1.5 1 2 3 || not_made twice
 ALSO_AT="10.5,0.5" clips split 0.5 0.5 1 2 || not_made split
 expect no_clips "no window clips" windows "$work/first" "$work/empty"
 expect no_window_shapes "no shapes to place the window" windows "$work/sparse"
-expect split "no window holds most" windows "$work/split"
+expect split "no window holds nine tenths" windows "$work/split"
 expect two_in_one_window "clips fall in 1 windows" windows "$work/twice"
 summary
