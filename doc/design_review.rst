@@ -11,7 +11,9 @@ closed by a run of the grade named in the row. Rows DR-30 to DR-34 are the
 findings of the review of ECO 2's plan (the metal-only change on the grade),
 each closed by the test or run named in the row. Rows DR-35 to DR-37 are the
 findings of the review of the derivative's plan (the line stores on 256x128
-macros), each closed by the check or run named in the row. Rows DR-20 to DR-22
+macros), each closed by the check or run named in the row. Rows DR-38 to DR-43
+are the findings of the review of release 3.1's plan (a 6 ps hold margin for
+a top's flat timing), each closed by the run or check named in the row. Rows DR-20 to DR-22
 cover ECO 1 (``film_disable``, version 2). They were worked through with the
 change and have had no independent review. Their multiview test is part of
 ECO 1's testbench patch and runs after the film test, with both resets
@@ -365,3 +367,68 @@ design was left alone.
      - The spare census over the placeable core with the channels
        (``make m128-checks``, run m128-checks-d on m128-d): 24 clusters,
        farthest point 22.6 um
+   * - DR-38
+     - A grade endpoint at +34.4 ps of setup at SS that needs 3.5 ps more FF
+       hold: an RVT HB1 cell at 10 ps slew adds 17.9 ps at FF and 35.6 ps at
+       SS and leaves -3.0 ps with the 5% derate, SLVT adds 13.3 and 23.3 ps.
+       A launch-side cell slows every path from that register, and the ECO
+       stage ran the flavour recovery ahead of the hold repair.
+     - serious
+     - Delay cells only at the capture pin, placed at it, in SLVT where the
+       endpoint has under 40 ps of setup at SS; a cell that takes setup below
+       0 goes back out; the hold repair runs ahead of the flavour recovery.
+     - ``flow/hold_margin.tcl`` and ``final_hold_cells.txt`` on each layout:
+       no endpoint that took a cell had under 40 ps of setup (the least
+       204.7 ps on the block, 221.0 ps on the derivative, 343 ps on ECO 2's
+       spares), so none took SLVT; setup at SS at sign-off is unchanged on
+       every configuration (block +89.4, ECO 1 +89.4, derivative +86.1, ECO 2
+       +40.065 ps against +40.069 ps)
+   * - DR-39
+     - The premium SoC holds release 2.0's base masks, so hold cells in the
+       grade's base would make a new base that no mask report can judge
+       against the masks that exist.
+     - serious
+     - ``dei_top_g13`` stays as released; the margin on ECO 2 is a metal-only
+       change with spare buffers and inverter pairs at the capture pins,
+       judged against release 2.0's GDS.
+     - ECO 2's layout (``make eco2``): 42 spare BUFx4 and 22 INVx2 pairs at
+       64 endpoints, none unreachable; ``[frozen]`` with base layers kept
+       against the grade, the mask report (M2 to M7 and V1 to V6 only) and
+       the proof against ECO 2's gates (``make eco2-hold-equal``), run
+       eco2-hold-3; the grade's final DEF is release 2.0's byte for byte
+   * - DR-40
+     - ``dei_top_eco1`` allowed 585 rerouted nets and release 1.2 used all of
+       them, so one more hold buffer fails the goals; nothing held the margin.
+     - serious
+     - Each ECO configuration's bounds derived again and stated before its
+       route; a ``hold_slack_ns`` goal of 0.006 in each configuration that
+       takes the margin.
+     - ECO 1: 617 nets (588 used in eco1-31-a); ECO 2: 383 nets (191 with
+       changed pins); goals on the block, ECO 1, the derivative and ECO 2,
+       judged in their record runs
+   * - DR-41
+     - The sign-off DRC draws 51 of 252 windows a run, unevenly; drawing until
+       every window is covered has no bound.
+     - minor
+     - Ten further draws on the block's release 3.1 layout with seeds fixed
+       in advance (11 to 20), side by side; the union and the unchecked
+       windows stated.
+     - Runs block-drc-11 to block-drc-20, all clean, and their union by
+       ``make drc-windows`` (``runs/hold-margin.rst``, DRC)
+   * - DR-42
+     - The ECO stage and ECO 2's check print the margin with an integer
+       format, so a margin of 6.5 ps stops them.
+     - minor
+     - A decimal format in both.
+     - The ECO stage at 7.0 ps on the block, ECO 1 and the derivative, and
+       ECO 2's check at 6.0 ps (``hold margin 7.0 ps`` and ``hold margin 6.0 ps`` in
+       their logs)
+   * - DR-43
+     - With ``scan_en`` at 1, plain timing passes no clock edge through the
+       clock gates, so a shift-mode harness would leave every gated register
+       untimed.
+     - minor
+     - The harness times the functional mode; shift hold stays with sign-off.
+     - The harness's internal endpoint count flat against the block alone:
+       25,496 and 25,496 on the block, 25,740 and 25,740 on the derivative
+       (``make flat-harness``); it fails where the flat count is lower

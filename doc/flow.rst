@@ -497,7 +497,11 @@ the global-route vclk slack less 20 ps, and never under the routed stage's
 12 ps, so that the extracted WNS stays within the correlation's 25 ps of the
 global-route figure. Swaps keep the footprint, so no wire moves. The stage
 writes the flavour mix and the standard cells' leakage at SS before and after
-to ``recovery_report.txt``.
+to ``recovery_report.txt``. A new grade runs the hold repair ahead of the
+recovery (``eco_hold_first``), so that the recovery sees the final hold cells.
+The 1.3 GHz grade itself is built as released: its settings keep the router's
+own extraction, the tool's hold repair at 3 ps and the recovery first, so its
+final DEF stays release 2.0's byte for byte.
 
 Spare cells. A ``spares`` stage after global placement lays out clusters of
 spare cells (``spare_cells_of_cluster``): eight NAND2, eight NOR2, eight
@@ -582,11 +586,18 @@ saves its result and runs again only when the content of its inputs changes.
    * - Route
      - ``flow/eco2_route.tcl``, ``flow/eco_hold.tcl``
      - ``eco2_bind``; ``detail_route``
-   * - Check
+   * - Check of the gates
+     - ``flow/eco2_check.tcl``, ``scripts/extract.tcl``
+     - ``detail_route`` and its extraction; ``eco2_gates``
+   * - Hold margin, two passes
+     - ``flow/eco2_hold.tcl``, ``flow/eco2_hold_route.tcl``
+     - the stage before and its extraction; ``eco2_hold1``,
+       ``eco2_hold1_route``, ``eco2_hold2``, ``eco2_hold2_route``
+   * - Check at the margin
      - ``flow/eco2_check.tcl``
-     - ``detail_route``; ``eco``
+     - ``eco2_hold2_route`` and its extraction; ``eco``
    * - Final, GDS
-     - ``flow/final.tcl``, ``flow/merge_gds.py``
+     - ``flow/final.tcl``, ``flow/final_report.tcl``, ``flow/merge_gds.py``
      - ``eco``; ``final``, ``final.gds``
 
 The cones step is ECO 1's proof. It lists the changed register inputs and
@@ -621,6 +632,17 @@ base-layer cell. The check stage times the routed change and its limits. It
 cannot add a repair cell, so a violation stops it, and the fix goes back to
 the choice of spare, the wiring or a spare buffer or inverter in the recipe.
 
+Since release 3.1 the check of the gates times them on their extraction as
+sign-off extracts and saves ``eco2_gates``, and the hold margin follows in
+metal. Each hold endpoint below 6.5 ps takes a free spare BUFx4, or a pair of
+INVx2, at its capture pin: the one with the least added wire, at most 60 um,
+that keeps every endpoint's setup at SS above 20 ps on estimates and breaks
+no slew or capacitance limit (``eco/eco2/settings.tcl``). Each pass is routed
+with every other net held, the second pass takes what the first pass's new
+wires moved below the margin, and the last check holds 6.0 ps on the routed
+change's extraction. ``make eco2-hold-equal`` proves the final netlist equal
+to the gates' at every register, macro and output pin.
+
 ``make eco2-checks`` runs ECO 2's project checks: the reset simulation with
 ``field_cut`` held at 1 through the reset, scan, the clock report, the drop
 cross-check, equivalence, the hold census, the census of the spares left
@@ -628,6 +650,10 @@ cross-check, equivalence, the hold census, the census of the spares left
 the two GDS files by XOR and passes only when metal and via layers from M1 and
 V1 up differ. ``make eco2-nets`` lists the nets that differ from the grade's
 layout.
+
+In release 3.1 the hold margin bound 42 spare BUFx4 and 22 INVx2 pairs at 64
+endpoints, none out of reach, and both routes closed in their first round
+(``runs/hold-margin.rst``).
 
 In ECO 2 (run ``eco2-a``, ``runs/eco2.rst``) the proof found 61 changed
 points, the recipe needed ten spare gates in clusters 9 and 10, and 23 nets

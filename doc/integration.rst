@@ -215,19 +215,15 @@ start at that value. Some ports have fewer arcs by design:
 
 The registers that inputs reach were repaired with 8 ps of hold beyond the
 constraints' 8 ps uncertainty, which the top's tree may use at the block's
-input ports. Paths inside the block keep the uncertainty and 3 ps alone.
-
-A top that times the block flat, from its netlist and SPEF, should expect to
-read hold inside the block a few picoseconds worse than the block's own
-sign-off: the sign-off command's notes on closing (ASAP7, at 20,000 cells and
-more) report 4 to 6 ps on another design. The block's worst hold at FF is
-+1.35 ps (release 1.1), +1.64 ps (ECO 1) and +2.3 ps (the 1.3 GHz grade), so
-flat timing may show misses there that the block's Liberty views do not. Such
-a top was not run here; its hold must be judged and repaired at the top, or
-the block timed through its views.
+input ports. Since release 3.1 every other hold endpoint, functional and
+shift, keeps at least 6 ps at FF and SS at sign-off (the block +7.02 ps, ECO 1
++7.06 ps, the derivative +7.06 ps and ECO 2 +6.52 ps at FF). The 1.3 GHz
+grade is release 2.0's base as its masks stand and keeps +2.26 ps.
 
 The three SPEF files are alike, because the kit has one set of extraction
-rules. The constraints of each mode are those that the layout was signed off
+rules, and since release 3.1 each is the final layout's extraction as sign-off
+extracts (OpenRCX with the platform's cut resistances); release 3.0's views
+carried the router's own extraction, which read hold at FF up to 1.9 ps better. The constraints of each mode are those that the layout was signed off
 with, driving cells and loads included. Each port budget names the register
 nearest the mean clock arrival of the routed tree as its reference pin, so the
 files stand alone, without the sign-off command's procedures. The shift
@@ -266,6 +262,56 @@ points, which the change of slope across the tables puts at about 1 ps. The
 faults that the check is for, a view of another corner or another layout or a
 derate left out or counted twice, move a figure by at least 5% of the shortest
 clock-to-output, about 14 ps. The tolerance of 5 ps lies between the two.
+
+Flat timing at a top
+--------------------
+
+A top that times the block flat, from its netlist and SPEF, reads hold inside
+the block as the block's own sign-off does, within the loss below, provided
+that its tree meets these conditions at each clock port (measured at the
+input of the block's root clock buffer, the port's only load, so the block's
+own port wire is included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - FF
+     - SS
+   * - Insertion from the top's clock root to the port
+     - 150 to 210 ps
+     - 230 to 310 ps
+   * - Port slew
+     - 12 to 60 ps, and no less than the block's constraints give alone
+     - 25 to 80 ps, and no less than the block's constraints give alone
+   * - Neighbours' registers
+     - clocked from the same tree at the block's mean register arrival
+     - the same
+
+The project's flat harness (``make flat-harness``) builds such a top for each
+clock: a root buffer, three repeaters over four 150 um M6 segments, a
+``BUFx4`` port driver on 15 um of M5, and a branch of buffers to one kit
+register per ``dma_``, ``scl_``, ``pt_in_``, ``pt_out_`` and ``reg_`` bit,
+balanced to the block's mean arrival within 1 ps. It times the functional mode
+with the block's uncertainties and 5% OCV, one corner a session, and fails on
+any internal endpoint below 0 flat. On every release 3.1 layout the internal
+endpoints lose at most 0.16 ps flat against the block alone (25,496 to 25,740
+endpoints, the same count flat and alone), because the timer's common-path
+credit takes out the whole shared top tree, and only the slew at the root
+buffer's input differs. The 6 ps margin therefore covers clock crosstalk on
+the top's feed, distance-based derates and top jitter, which the harness does
+not model, up to 6 ps. Shift hold is judged by sign-off alone, since with
+``scan_en`` at 1 no clock edge passes the clock gates in plain timing.
+
+Hold into the neighbours' registers is the top's. The block's outputs carry a
+minimum output delay of 0 at the mean arrival, which a receiving register
+with a hold time of its own does not meet: in the harness, kit registers
+(12.9 ps hold at FF) behind ``scl_data`` read down to -1.07 ps on ECO 1 and
+-2.92 ps on ECO 2, and to -0.00 ps on the block, so the top must repair hold
+at those inputs or clock them early. The top ports ``scan_in``,
+``vclk_rst_n`` and ``cfg_rst_n`` are timed from a neighbour's clock pin
+without common-path credit in the harness, which costs 15 to 20 ps there and
+is reported, not judged.
 
 The 1.3 GHz grade
 -----------------

@@ -715,6 +715,76 @@ typical-only timing view and are estimates.
      - 
      - 0 in each
      - four more draws of the DRC's windows on the derivative
+   * - ``hold-compare-30``
+     - f9b8051 layouts (release 3.0's block)
+     - the flow's fast-corner endpoints on the router's extraction and on
+       sign-off's SPEF against signoff-16 (``scripts/hold_compare.py``)
+     - 
+     - 
+     - +3.24 ps (flow's own extraction), +1.36 ps (sign-off's SPEF), +1.35 ps
+       at sign-off
+     - 
+     - 
+     - the cause of the flow's hold gap: clock and macro-input wires
+   * - ``block-31-a``, ``eco1-31-a``, ``m128-31-a``
+     - working checkouts of 3178223 and 517b02d
+     - ``signoff run --only slack`` (ECO 1 also ``frozen,goals``) on the
+       layouts with the 7 ps ECO margin
+     - +89.4, +89.4, +86.1
+     - 0
+     - +7.02, +7.06, +7.06 (FF)
+     - 
+     - 
+     - ECO 1: 588 nets rerouted, 135 cells added, none moved
+   * - ``eco2-hold-3``
+     - working checkout of 517b02d with ECO 2's hold stages
+     - ``signoff run signoff/dei_top_g13_eco2.toml --only slack,electrical,frozen``
+     - +40.065
+     - 0
+     - +6.52 (FF)
+     - 
+     - 
+     - 42 spare BUFx4 and 22 INVx2 pairs at 64 endpoints
+   * - ``block-drc-11`` to ``block-drc-20``
+     - 3178223 layout (the block's release 3.1 layout)
+     - ``signoff run signoff/dei_top.toml --only drc --seed N -j 1``, N 11 to
+       20, side by side
+     - 
+     - 
+     - 
+     - 
+     - 0 in each
+     - 165 of 252 windows in their union (``make drc-windows``)
+   * - ``layout-31``
+     - clean clone of 517b02d, pulled to 92f16b4 for the grade and ECO 2
+     - ``make gds eco1 m128``, then ``make g13 eco2``, 8 threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final DEFs equal those of the working builds: 2d982950, 81539e57,
+       ca5745d0, 50024297 (release 2.0's), fa5ecc72
+   * - ``rec31-block``, ``rec31-eco1``, ``rec31-m128``, ``rec31-eco2``
+     - the layout-31 checkout
+     - ``signoff run signoff/CONFIG.toml --record``, one at a time
+     - +89.4, +89.4, +86.1, +40.065
+     - 0
+     - +7.02, +7.06, +7.06, +6.52 (FF)
+     - 
+     - 0
+     - SIGNOFF PASS on each; the rows of ``signoff.csv``
+   * - ``harness-30``, ``harness-31``
+     - release 3.0's layouts; the release 3.1 working builds, whose final
+       DEFs equal layout-31's
+     - ``scripts/flat_harness.sh`` on each final netlist and SPEF, FF and SS
+     - 
+     - 
+     - internal loss at most 0.16 ps
+     - 
+     - 
+     - every internal endpoint at or above 0 flat; release 3.0's derivative
+       +0.99 ps
 
 Records:
 
@@ -764,6 +834,12 @@ Records:
   failed on the way, and the verdict lines of its sign-off runs.
 - ``release-3.0.rst``: the runs of release 3.0, ``make signoff`` as one command
   among them.
+- ``hold-margin.rst`` and ``signoff_excerpt_3.1.txt``: release 3.1's hold
+  margin: the cause of the flow's hold gap and its fix, the repair of each
+  configuration, the grade's spare change, the flat harness, ten further DRC
+  draws, and the verdict lines of the record runs.
+- ``eco2_hold.png``: the spares of ECO 2's hold change and their wires
+  (``make eco2-hold-picture``).
 - ``m128_final.png``, ``m128_placement.png`` and ``m128_placement_small.png``:
   the derivative's routed layout and its final placement by unit
   (``make m128-pictures``).

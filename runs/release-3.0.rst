@@ -93,4 +93,6 @@ The sign-off command's DRC checks a fifth of the die's 10 um windows (51 of
 with ``--only drc`` (runs ``m128-drc-2`` to ``m128-drc-5``, seeds 2 to 5,
 about 13 minutes each): each passes with no violation. Read from the extents
 of their window clips, the five draws together cover about 128 of the 252
-windows; the rest of the die is not checked by any draw.
+windows; the rest of the die is not checked by any draw. Read with the
+window union of release 3.1 (``make drc-windows``, ``runs/hold-margin.rst``),
+the five draws checked 134 windows.

@@ -13,7 +13,8 @@ the first block taken through the production flow. Release 2.0 adds a
 metal-only ECOs, and release 2.1 changes the grade's function in metal alone
 with ten of them. Release 3.0 is a derivative with release 2.1's function at
 1.1 GHz in the same slot, whose line stores take four 256x128 macros, so
-that it holds five macros instead of nine.
+that it holds five macros instead of nine. Release 3.1 gives every layout but
+the grade's base a 6 ps hold margin for a chip top's flat timing.
 
 ![Placement by unit](runs/placement_small.png)
 
@@ -32,7 +33,7 @@ of commit 73b9e0f) unless its row names another.
 |---|---|---|---|
 | vclk setup, SS, 5% OCV, extracted | 909 ps, slack >= 0 | +89.4 ps | signoff-12 |
 | fclk and cfg_clk setup | slack >= 0 | +214.4 ps, +663.5 ps | signoff-12, final report |
-| Hold, FF and SS | slack >= 0 | +1.4 ps (FF), +21.7 ps (SS) | signoff-12 |
+| Hold, FF and SS | slack >= 0; at least +6 ps from release 3.1 | +1.4 ps (FF), +21.7 ps (SS); release 3.1: +7.02 ps, +19.65 ps | signoff-12; rec31-block |
 | Scan shift at 200 MHz, 16 chains | slack >= 0, chains shift | +525.4 ps; 16 chains pass | signoff-12; `make scan-sim` |
 | vclk skew | at most 30 ps | 20.3 ps | `make clock-report`, signoff-12 |
 | Instances | about 50,000 plus nine macros | 44,893 plus nine macros | signoff-12, final report |
@@ -53,6 +54,74 @@ of commit 73b9e0f) unless its row names another.
 Figures through the macros rest on their typical-only timing view and are
 estimates. The workload power is 74.40 mW, of which 6.23 mW is the clock
 network and 1.19 mW leakage (signoff-12).
+
+Release 3.1
+-----------
+
+Release 3.1 gives the block, ECO 1, the derivative and ECO 2 a hold margin
+for a chip top's flat timing: every hold endpoint, functional and shift, at
+FF and SS, keeps at least 6 ps at sign-off over the 8 ps uncertainty, held by
+a `hold_slack_ns` goal of 0.006 in each configuration. The grade
+`dei_top_g13` is release 2.0's base, whose masks the premium SoC holds, and is
+built and signed off as released with +2.26 ps. No RTL changed.
+
+- The flow's final report read FF hold up to 1.9 ps better than sign-off on
+  every release 3.0 layout, because the router's own extraction gave clock
+  wires and macro inputs less delay. The routed and final layouts are now
+  extracted as sign-off extracts (OpenRCX with the platform's cut
+  resistances, `scripts/extract.tcl`), and `make hold-agreement` holds the
+  flow's FF and SS figures to sign-off's within 0.5 ps.
+- The ECO stage puts delay cells at the capture pins of the endpoints below
+  7 ps, on release 3.0's routed databases; ECO 1 is made again on the block's
+  new layout with its own ECO stage at the same margin.
+- ECO 2 takes the margin in metal alone: 42 spare buffers and 22 spare
+  inverter pairs at the capture pins of 64 endpoints, against release 2.0's
+  GDS.
+- The flat harness (`make flat-harness`) times each final netlist and its
+  SPEF flat under a top clock tree with the neighbours' registers, and fails
+  on an internal endpoint below 0 flat.
+
+[runs/hold-margin.rst](runs/hold-margin.rst) records the cause, the repair of
+each configuration, the grade's spare change, the harness and ten further DRC
+draws; [doc/flow.rst](doc/flow.rst) derives the margin and
+[doc/integration.rst](doc/integration.rst) (Flat timing at a top) states the
+top clock conditions under which it holds.
+
+| Target | Specification | `dei_top` | `dei_top_eco1` | `dei_top_m128` | `dei_top_g13_eco2` |
+|---|---|---|---|---|---|
+| Hold at FF, both modes | at least +6.0 ps | +7.02 ps | +7.06 ps | +7.06 ps | +6.52 ps |
+| Hold at SS, both modes | at least +6.0 ps | +19.65 ps | +21.28 ps | +19.31 ps | +16.02 ps |
+| Setup at SS | slack >= 0, loss stated | +89.4 ps, none lost | +89.4 ps, none lost | +86.1 ps, none lost | +40.065 ps, 0.004 ps lost |
+| Flow's final figure against sign-off, FF and SS | within 0.5 ps | -0.02 ps, -0.25 ps | +0.04 ps, +0.22 ps | -0.46 ps, +0.09 ps | +0.08 ps, +0.08 ps |
+| Flat harness, internal endpoints | none below 0 flat | loss at most 0.16 ps, worst +7.02 ps flat | 0.05 ps, +7.06 ps | 0.01 ps, +7.06 ps | 0.07 ps, +6.52 ps |
+| Cells added against release 3.0 | hold cells at capture pins only | 81 | 85 | 132 | none (86 spares bound) |
+| Cell area | under 1% more | 7,658.9 to 7,663.1 um2 | 7,665.8 to 7,670.3 um2 | 7,840.0 to 7,846.6 um2 | 7,760.4 um2 |
+| Workload power | under 0.5 mW more | 74.40 to 74.41 mW | 74.40 to 74.41 mW | 63.41 mW, unchanged to 0.01 mW | 83.19 to 83.21 mW |
+| ECO bounds | derived before the route | | 617 nets (588 used) | | 383 nets (191 used) |
+| Sign-off verdict, record compared | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+Hold and setup figures come from the record runs `rec31-block`, `rec31-eco1`,
+`rec31-m128` and `rec31-eco2` (the sign-off command with `--record` on a clean
+clone of 92f16b4, layouts built there with 8 threads, the block's, ECO 1's
+and the derivative's before it was pulled from 517b02d, whose layout inputs
+are the same), which wrote
+these configurations' rows of `runs/signoff.csv`; the flat harness figures
+come from `make flat-harness` on the same layouts. On the grade the flow's
+figures read -0.06 ps (FF) and +0.07 ps (SS) against its sign-off. The final DEF sums:
+
+| Configuration | Release 3.0 | Release 3.1 |
+|---|---|---|
+| `dei_top` | 69a56052…cd6b9 | 2d982950…90dbb4 |
+| `dei_top_eco1` | 1dbce041…7a5cf9 | 81539e57…2746a7 |
+| `dei_top_g13` | 50024297…14c921 | 50024297…14c921 (release 2.0's) |
+| `dei_top_g13_eco2` | 51905f99…d820bc | fa5ecc72…2c360e |
+| `dei_top_m128` | 3068aaa7…f859b5 | ca5745d0…ba3244 |
+
+`make` builds release 3.1's layouts; release 3.0's are built from its commit
+f9b8051, and earlier releases from theirs. Release 3.1's own
+`make signoff SIGNOFF_FLAGS=--release` has not run yet: it must start as one
+command from a clean checkout of the release commit as the first run of a
+session, and this session had run layouts and sign-offs before.
 
 Release 3.0
 -----------
@@ -367,11 +436,16 @@ Open, each with its row in [signoff/pending](signoff/pending):
 |---|---|---|
 | Global-route capacitance correlation | 58.4% of 4,239 nets within 10%, target 90%; on the grade 56.2% of 4,048; on the derivative 58.9% of 4,644 | `make correlation`, signoff-12; `make g13-checks`, g13-c; `make m128-checks`, m128-checks-d |
 
+Also open for release 3.1: its `make signoff SIGNOFF_FLAGS=--release` as the
+first run of a session has not run; the design review's rows DR-38 to DR-43
+were worked through by the project and have had no independent review of the
+closure; the grade stays at +2.26 ps of FF hold; the flow's final FF figure
+on the derivative reads 0.46 ps under sign-off's, near the 0.5 ps bound,
+because the flow's merged mode times paths that neither sign-off mode has.
+
 Also open for the derivative (release 3.0): the design review's rows DR-35
 to DR-37 were worked through by the project and have had no independent
-review of the closure; FF hold at sign-off is +0.99 ps, on a write-data pin
-of an F(n-2) macro, 2.1 ps below the flow's +3.1 ps, so flat timing at a top
-(4 to 6 ps worse, by the sign-off command's notes) may show a miss there; 39
+review of the closure; 39
 of release 1.1's west pins lie beside the history macro and are reached only
 along the die edge, under M5 to M7 obstructions over that macro; the router
 counts 25 contacts of the M5 supply straps with those obstructions,
@@ -383,15 +457,15 @@ command.
 
 Also open for the 1.3 GHz grade: the design review's rows DR-23 to DR-29
 were worked through by the project and have had no independent review of the
-closure; FF hold at sign-off keeps +2.3 ps, on a shift link into a spare
-flop; the flavour recovery stops at the correlation's bound, so it moved
+closure; FF hold at sign-off keeps +2.26 ps, on a shift link into a spare
+flop, below release 3.1's 6 ps margin, since its base masks stand; the flavour recovery stops at the correlation's bound, so it moved
 1,602 cells and cut standard-cell leakage at SS from 0.278 to 0.260 mW only;
 the spare census measures the free core, without the macros and their
 halos.
 
 Also open for ECO 2: the design review's rows DR-30 to DR-34 were worked
 through with the change and have had no independent review of the closure;
-FF hold at sign-off stays at the grade's +2.3 ps; the spare map is a recipe
+the spare map is a recipe
 written by hand and proven, not found by a tool, so the next partition writes
 its own; the pin-access check before binding is a geometric test of M2
 tracks over each pin, not the router's own access analysis (it skipped 27
@@ -406,10 +480,10 @@ but its four sign-offs (with the release bars) and its project checks ran on
 one clean checkout of it ([runs/release-2.1.rst](runs/release-2.1.rst)).
 
 Also open for ECO 1: the design review's rows DR-20 to DR-22 were worked
-through with the change and have had no independent review; the ECO's hold at
-the fast corner keeps only the flow's 3 ps margin (vclk +1.4 ps at sign-off in
-release 1.1, +1.6 ps in ECO 1); 30 neighbours of the changed nets were
-rerouted, each listed in [runs/eco1.rst](runs/eco1.rst); the new vclk flops
+through with the change and have had no independent review; the router
+rerouted neighbours of the changed nets (30 in release 1.2, each listed in
+[runs/eco1.rst](runs/eco1.rst), 29 when ECO 1 was made again on release 3.1's
+block, listed by `make eco1-nets`); the new vclk flops
 joined their neighbours' chains, so the longest vclk chain grew from 802 to 808
 flops (0.9%) and two chains changed their inversion; the block carries no
 spare cells, so a metal-only ECO is not possible on it.
@@ -429,18 +503,28 @@ Unchecked items:
   leaves to 20,000 random cycles are proven only through the outputs and macro
   pins that they drive, not one by one.
 - The sign-off command's DRC checks a fifth of the die's 10 um windows (51
-  of 252), drawn by its seed. Each layout had that one draw at its
-  sign-off; the derivative had four more, all clean (runs `m128-drc-2` to
-  `m128-drc-5`, [runs/release-3.0.rst](runs/release-3.0.rst)), which
-  together cover about half of its windows.
+  of 252), drawn by its seed, and unevenly. Each layout had that one draw at
+  its sign-off. The block's release 3.1 layout had ten more (seeds 11 to 20,
+  runs `block-drc-11` to `block-drc-20`), all clean, which together checked
+  165 windows; 87, mostly over the line-store macros and along the west and
+  east edges, were checked by none ([runs/hold-margin.rst](runs/hold-margin.rst),
+  DRC windows). The derivative's five draws of release 3.0 checked 134.
 - `scan_out` is compared by neither equivalence job, since the RTL ties it low;
   the scan simulation shifts every chain instead.
 - Hold at the block's ports rests on the constraints' zero minimum delays at
-  the neighbours and on the 8 ps port margin. Flat timing with a top was not
-  run. The sign-off command's notes on closing report hold inside a block
-  4 to 6 ps worse in flat timing at a top than alone, which is more than the
-  block's +1.35 ps, ECO 1's +1.64 ps and the grade's +2.3 ps at FF
-  ([doc/integration.rst](doc/integration.rst), Hand-off views).
+  the neighbours and on the 8 ps port margin. In the flat harness the
+  block's outputs into kit registers at the mean arrival (12.9 ps of hold)
+  read down to -0.00 ps (block), -1.07 ps (ECO 1, 27 endpoints) and -2.92 ps
+  (ECO 2, 19, `scl_data`); that hold is the top's to repair, as the
+  integration notes say. Port paths are reported there, not judged.
+- Flat timing: the project's harness measured at most 0.16 ps of internal hold
+  lost flat against the block alone on every release 3.0 and 3.1 layout, not
+  the 4 to 6 ps that the sign-off command's notes report elsewhere, because
+  the timer's common-path credit removes the shared top tree. The harness
+  does not model crosstalk on the top's feed, distance-based derates or top
+  jitter, which the 6 ps margin is left to cover, and its tree is kinder than
+  a real top's in those respects. Shift hold is left to sign-off. The grade
+  keeps +2.26 ps at FF, below the margin, because its base masks stand.
 
 Building and testing
 --------------------
@@ -450,12 +534,15 @@ installs what it needs). It runs the sign-off command on lock, design, bench,
 coverage and mutants, the flow through global placement and scan stitch with
 its constraint checks, the flow on through the clock tree and the scan order
 with the floorplan and scan check, equivalence of the stitched netlist to the
-RTL, and the early sign-off run on the placed layout; then it builds ECO 1's
+RTL, and the early sign-off run on the placed layout, and the tests of the
+hold agreement, the hold comparison, the layout changes and the DRC window
+union on small cases of their own; then it builds ECO 1's
 patched sources, runs the sign-off command on their design, bench, coverage
 and mutants through the ECO's configuration, and the ECO cones step's tests;
 then it builds the grade through the clock tree with its placement, floorplan
 and spare census checks and their tests, and runs the tests of the flavour
-gain measurement; then it builds ECO 2's patched sources, runs the sign-off
+gain measurement, and the flat harness's bad cases on the block's final
+layout, which the grade's pins need built; then it builds ECO 2's patched sources, runs the sign-off
 command on their design through ECO 2's configuration, and runs the mask
 report's tests; then it builds the derivative's patched sources, runs the unit
 bench of its line store and the bench's bad stores, runs the sign-off command
@@ -467,7 +554,9 @@ To keep CI within 48 minutes, these run only in `make signoff`: the grade's
 function at 769 ps (in its sign-off), ECO 2's bench, coverage and mutants (in
 its sign-off) and the tests of its reset cases (`make eco2-checks`), and the
 derivative's coverage, mutants and layout (in its sign-off) and its project
-checks (`make m128-checks`).
+checks (`make m128-checks`), and on each configuration with the hold margin
+the hold agreement against its sign-off and the flat harness (in the project
+checks of each).
 
 | Target | What it does |
 |---|---|
@@ -497,6 +586,12 @@ checks (`make m128-checks`).
 | `make mask-report`, `make test-mask-report` | the XOR of two GDS files by layer (`MASK_START`, `MASK_GDS`), and its tests |
 | `make project-checks` | reset and scan simulations, clock report, correlation, stage margins, drop cross-check, equivalence of the routed netlist, hold census |
 | `make runs-picture`, `make unit-picture` | the pictures under `runs/` |
+| `make hold-agreement` | the flow's final FF and SS hold figures against a sign-off run's (`HOLD_AGREEMENT_RUN`), within 0.5 ps |
+| `make hold-compare` | every FF hold endpoint as the flow times it, on its own or the router's extraction (`HOLD_PARASITICS`), against a sign-off run's, by class |
+| `make flat-harness`, `make eco1-flat-harness`, `make m128-flat-harness`, `make eco2-flat-harness`, `make test-flat-harness` | the final netlist timed flat under a top clock tree against the block alone, at FF and SS, and its bad cases |
+| `make drc-windows`, `make test-drc-windows` | the windows that the sign-off DRC runs in `DRC_RUNS` checked, their union and those none checked, and its tests |
+| `make test-hold-reports` | the tests of the hold agreement, the hold comparison and the layout changes (`scripts/layout_changes.py`) |
+| `make eco1-views`, `make eco2-hold-equal`, `make eco2-hold-picture` | ECO 1's hand-off views with their checks; ECO 2's hold change proven equal to its gates; `runs/eco2_hold.png` |
 
 Each stage saves a database and a DEF under `build/flow/` and is redone only
 when the content of its inputs changes. `ESTIMATE_MODEL=crowding` builds with
