@@ -774,6 +774,18 @@ typical-only timing view and are estimates.
      - 
      - 0
      - SIGNOFF PASS on each; the rows of ``signoff.csv``
+   * - ``checks-31``
+     - the release 3.1 working builds, whose final DEFs equal layout-31's
+     - ``make project-checks`` (with ``-k`` after the correlation),
+       ``eco1-checks``, ``m128-checks``, ``eco2-checks``, each against its
+       record run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass but the correlation (block 58.4%, derivative 58.9%) and the
+       derivative's clock report (vclk skew 30.3 ps against 29.5 ps)
    * - ``harness-30``, ``harness-31``
      - release 3.0's layouts; the release 3.1 working builds, whose final
        DEFs equal layout-31's

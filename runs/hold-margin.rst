@@ -374,3 +374,30 @@ from their release 3.1 layouts (``make views``, ``make eco1-views``,
 its own corner, and their SPEF files are now the final layout's
 ``final_rcx.spef``, byte for byte. The LEF, Liberty and netlist checks passed
 on all four.
+
+What failed on the way
+----------------------
+
+- The ten DRC draws with one core each took about an hour side by side; the
+  first window reader placed a window by the median of its layers and put
+  two clips beside a macro into one window, and the next by its shapes'
+  centres could not decide windows whose cells stand at an edge. Each was
+  caught by the reader's own check and the reader changed.
+- ECO 2's first binding held port registers to 14 ps and took spares 130 to
+  190 um away, which broke the 320 ps slew limit at SS once routed: the
+  binding now reaches 60 um at most, and port registers keep 8 ps in all, as
+  in the block's ECO. A retry bug left released spares out of later choices.
+- The block's first ECO at the new margin held port registers to 15 ps and
+  added 274 cells, 163 of them on pass-through registers that already had 8
+  ps; the repair now gives them only what the margin exceeds their 8 ps by.
+- Two project-check runs started side by side on one build folder raced on its
+  content stamps and stopped; they were run again one after the other.
+- The derivative's clock report (``make m128-checks``, run checks-31) now
+  fails at 30.3 ps of vclk skew against the 29.5 ps of its census target and
+  the specification's 30 ps, where it read 27.1 ps in release 3.0 on the
+  same tree: the checks' extraction now carries the cut resistances.
+  Sign-off's skew is 24.8 ps. It stays a listed miss; the margin's ECO does
+  not rebuild the tree.
+- Not run: the release's ``make signoff SIGNOFF_FLAGS=--release`` as the
+  first run of a session, which the next session starts with.
+

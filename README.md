@@ -107,7 +107,11 @@ and the derivative's before it was pulled from 517b02d, whose layout inputs
 are the same), which wrote
 these configurations' rows of `runs/signoff.csv`; the flat harness figures
 come from `make flat-harness` on the same layouts. On the grade the flow's
-figures read -0.06 ps (FF) and +0.07 ps (SS) against its sign-off. The final DEF sums:
+figures read -0.06 ps (FF) and +0.07 ps (SS) against its sign-off. The
+project checks of each (run checks-31: `make project-checks`, `eco1-checks`,
+`m128-checks` and `eco2-checks` on the same layouts, each against its record
+run) pass but the listed correlation (block 58.4%, derivative 58.9%) and the
+derivative's clock report (below). The final DEF sums:
 
 | Configuration | Release 3.0 | Release 3.1 |
 |---|---|---|
@@ -437,7 +441,12 @@ Open, each with its row in [signoff/pending](signoff/pending):
 | Global-route capacitance correlation | 58.4% of 4,239 nets within 10%, target 90%; on the grade 56.2% of 4,048; on the derivative 58.9% of 4,644 | `make correlation`, signoff-12; `make g13-checks`, g13-c; `make m128-checks`, m128-checks-d |
 
 Also open for release 3.1: its `make signoff SIGNOFF_FLAGS=--release` as the
-first run of a session has not run; the design review's rows DR-38 to DR-43
+first run of a session has not run; the derivative's own clock report now
+fails, at a vclk skew of 30.3 ps against the 29.5 ps that its hold census
+gives and the specification's 30 ps (run checks-31), where release 3.0 read
+27.1 ps on the same tree: the project's extraction now carries the cut
+resistances, as sign-off's does, and sign-off's skew stays 24.8 ps; the tree
+is release 3.0's, which the margin's ECO does not touch; the design review's rows DR-38 to DR-43
 were worked through by the project and have had no independent review of the
 closure; the grade stays at +2.26 ps of FF hold; the flow's final FF figure
 on the derivative reads 0.46 ps under sign-off's, near the 0.5 ps bound,
