@@ -774,6 +774,16 @@ typical-only timing view and are estimates.
      - 
      - 0
      - SIGNOFF PASS on each; the rows of ``signoff.csv``
+   * - ``ci-10``
+     - clean clone of 0639a36, empty home folder
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 of 20 steps pass in 20.9 minutes, the report tests and the flat
+       harness's bad cases among them
    * - ``checks-31``
      - the release 3.1 working builds, whose final DEFs equal layout-31's
      - ``make project-checks`` (with ``-k`` after the correlation),

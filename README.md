@@ -559,7 +559,9 @@ on its design and bench, builds it through the clock tree with its placement,
 floorplan and spare census checks and their tests, and runs the early
 sign-off on its placed layout.
 
-To keep CI within 48 minutes, these run only in `make signoff`: the grade's
+CI ran its 20 steps in 21 minutes on 0639a36 (run ci-10, an empty home
+folder and a clean clone). To keep CI within 48 minutes, these run only in
+`make signoff`: the grade's
 function at 769 ps (in its sign-off), ECO 2's bench, coverage and mutants (in
 its sign-off) and the tests of its reset cases (`make eco2-checks`), and the
 derivative's coverage, mutants and layout (in its sign-off) and its project
