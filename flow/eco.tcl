@@ -95,6 +95,16 @@ proc eco_recovery {} {
 }
 if {$vt_recovery && !$eco_hold_first} { eco_recovery }
 
+# CLOCK SKEW
+# Only flavours change, ahead of the hold repair, which then sees the trimmed clock.
+if {$eco_hold_method eq "capture" && $eco_skew_target > 0} {
+  set trim_lines [clock_skew_trim vclk $eco_skew_target]
+  set file [open $flow_dir/eco_skew_report.txt w]
+  puts $file [join $trim_lines "\n"]
+  close $file
+  puts "eco: [join [lsearch -all -inline $trim_lines round*] {; }]"
+}
+
 # VIOLATIONS ON THE ROUTED DESIGN
 set violations {}
 dict for {clock figures} [clock_slacks max slow] {

@@ -88,3 +88,45 @@ proc hold_margin_repair {margin short_setup {rounds 4}} {
   }
   return $lines
 }
+
+# CLOCK SKEW TRIM
+# Where the late arrivals of a clock's sinks at the slow corner spread over more than the target,
+# the leaf buffers that drive the earliest sinks go one flavour slower (LVT to RVT, SLVT to LVT).
+# The footprint stays, so no wire moves, and the hold repair that follows sees the new clock.
+# Rounds stop at the target or when no earliest sink has a faster leaf buffer left.
+proc clock_skew_trim {clock target {rounds 4}} {
+  set block [ord::get_db_block]
+  set lines {}
+  array set slower {SL L L R}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set earliest [lindex $arrivals 0 0]
+    set skew [expr {[lindex $arrivals end 0] - $earliest}]
+    lappend lines [format "round %d: %s skew %.1f ps at the slow corner, target %.1f ps" $round $clock $skew $target]
+    if {$skew <= $target} break
+    set swaps {}
+    foreach entry $arrivals {
+      lassign $entry arrival pin
+      if {$arrival > $earliest + $skew - $target} break
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF\w+_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+      dict set swaps [$inst getName] [list $master $stem$slower($flavour)]
+    }
+    if {![dict size $swaps]} {
+      lappend lines "no leaf buffer of the earliest sinks is left to slow"
+      break
+    }
+    dict for {name masters} $swaps {
+      replace_cell $name [lindex $masters 1]
+      lappend lines "  $name [lindex $masters 0] -> [lindex $masters 1]"
+    }
+  }
+  return $lines
+}

@@ -111,6 +111,9 @@ set eco_parasitics rcx             ;# rcx: extracted as sign-off extracts; route
 set eco_hold_method capture        ;# capture: flow/hold_margin.tcl; repair: the tool's hold repair
 set eco_hold_first 1               ;# hold repair ahead of the flavour recovery
 set eco_short_setup 40             ;# ps of setup at SS under which a hold cell is SLVT
+# The sinks' late arrivals spread within 28 ps at SS, under the 30 ps skew target with room for
+# the hold census's same-leaf limit; the trim slows the earliest leaves (flow/hold_margin.tcl).
+set eco_skew_target 28.0           ;# ps, 0 for none
 
 # SPARE CELLS
 # None in the block
