@@ -203,6 +203,16 @@ hold repair runs ahead of any flavour recovery, which then sees the final
 cells. ``final_hold_cells.txt`` lists each cell with its endpoint's hold and
 setup on the extracted layout.
 
+Ahead of the hold repair the ECO trims vclk's skew: where the sinks' late
+arrivals at SS spread over ``eco_skew_target`` (28 ps) on the routed
+extraction, the leaf buffers of the earliest sinks go one flavour slower,
+which keeps their footprint and wires (``eco_skew_report.txt``). The project's
+clock report reads the same spread on the final layout, against the
+specification's 30 ps and the hold census's same-leaf limit. The derivative
+read 30.3 ps once the extraction carried the cut resistances, and 27.3 ps
+after four leaf buffers went from LVT to RVT; the block reads 20.4 ps and is
+left as it is.
+
 Release 1.0 repaired every path to 10 ps on estimates and 8 ps on extracted
 parasitics, on the strength of a flat-timing observation from outside this
 block. No run of this block showed it, and the margins cost about 4,900 hold

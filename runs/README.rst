@@ -768,7 +768,7 @@ typical-only timing view and are estimates.
    * - ``rec31-block``, ``rec31-eco1``, ``rec31-m128``, ``rec31-eco2``
      - the layout-31 checkout
      - ``signoff run signoff/CONFIG.toml --record``, one at a time
-     - +89.4, +89.4, +86.1, +40.065
+     - +89.4, +89.4, +86.1 (rec31-m128b: see below), +40.065
      - 0
      - +7.02, +7.06, +7.06, +6.52 (FF)
      - 
@@ -796,6 +796,18 @@ typical-only timing view and are estimates.
      - 
      - all pass but the correlation (block 58.4%, derivative 58.9%) and the
        derivative's clock report (vclk skew 30.3 ps against 29.5 ps)
+   * - ``layout-31b``, ``rec31-m128b``, ``checks-31b``
+     - the layout-31 checkout pulled to 2dec1f5 (the skew trim); the release
+       3.1 working builds
+     - ``make gds eco1 m128 g13 eco2``, 8 threads; ``signoff run
+       signoff/dei_top_m128.toml --record``; ``make m128-checks``
+     - +86.1
+     - 0
+     - +7.06 (FF)
+     - 
+     - 0
+     - every layout byte for byte as in layout-31 but the derivative's
+       (d4aa32e4); the derivative's clock report 27.3 ps
    * - ``harness-30``, ``harness-31``
      - release 3.0's layouts; the release 3.1 working builds, whose final
        DEFs equal layout-31's

@@ -120,8 +120,8 @@ extracted layout.
      - 2
      - 204.7 ps
    * - ``dei_top_m128``
-     - 132
-     - 87
+     - 130
+     - 85
      - 45
      - 0
      - 221.0 ps
@@ -135,7 +135,7 @@ extracted layout.
 Against release 3.0's layouts (``scripts/layout_changes.py`` and
 ``scripts/eco_nets.py`` on the two final DEFs; sign-off figures of release
 3.0 from signoff-16, of release 3.1 from runs block-31-a, eco1-31-a,
-m128-31-a and eco2-hold-3, ``--only slack``):
+rec31-m128b and eco2-hold-3, ``--only slack`` but rec31-m128b):
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +169,11 @@ m128-31-a and eco2-hold-3, ``--only slack``):
      - +0.99 to +7.06 ps
      - +19.31 ps, unchanged
      - +86.13 ps, unchanged
-     - 132 added; release 3.0's 21 ECO hold cells gone, 5 resized back;
-       none moved
-     - 132 new, 21 removed, 120 reconnected, 5 rerouted
-     - 7,840.0 to 7,846.6 um2
+     - 130 added; release 3.0's 21 ECO hold cells gone, 5 input buffers
+       back at their routed size, 4 leaf clock buffers one flavour slower
+       (the skew trim); none moved
+     - 130 new, 21 removed, 118 reconnected, 5 rerouted
+     - 7,840.0 to 7,846.5 um2
    * - ``dei_top_g13_eco2``
      - +2.26 to +6.52 ps
      - +16.03 to +16.02 ps
@@ -189,7 +190,7 @@ m128-31-a and eco2-hold-3, ``--only slack``):
      - 7,760.4 um2
 
 Workload power of the record runs against signoff-16: the block 74.40 to
-74.41 mW, ECO 1 74.40 to 74.41 mW, the derivative 63.407 to 63.412 mW,
+74.41 mW, ECO 1 74.40 to 74.41 mW, the derivative 63.407 to 63.408 mW,
 ECO 2 83.189 to 83.211 mW.
 
 The block's and the derivative's SS hold moved because release 3.0's ECO,
@@ -392,12 +393,17 @@ What failed on the way
   ps; the repair now gives them only what the margin exceeds their 8 ps by.
 - Two project-check runs started side by side on one build folder raced on its
   content stamps and stopped; they were run again one after the other.
-- The derivative's clock report (``make m128-checks``, run checks-31) now
-  fails at 30.3 ps of vclk skew against the 29.5 ps of its census target and
-  the specification's 30 ps, where it read 27.1 ps in release 3.0 on the
-  same tree: the checks' extraction now carries the cut resistances.
-  Sign-off's skew is 24.8 ps. It stays a listed miss; the margin's ECO does
-  not rebuild the tree.
+- The derivative's clock report (``make m128-checks``, run checks-31) failed
+  at 30.3 ps of vclk skew against the 29.5 ps of its census target and the
+  specification's 30 ps, where it read 27.1 ps in release 3.0 on the same
+  tree: the checks' extraction now carries the cut resistances (sign-off's
+  own skew figure is 24.8 ps). The earliest sinks were 29 history and input
+  registers on four leaves of one gate's branch, 2.5 to 3 ps ahead of the
+  rest. The ECO stage now trims the skew before the hold repair: those four
+  leaf buffers went from LVT to RVT, in place, and the clock report reads
+  27.3 ps (run checks-31b). The derivative was rebuilt with it (its final DEF
+  d4aa32e4...367df0), and its record run repeated (rec31-m128b); the other
+  layouts came out byte for byte as before.
 - Not run: the release's ``make signoff SIGNOFF_FLAGS=--release`` as the
   first run of a session, which the next session starts with.
 

@@ -66,7 +66,7 @@ dei_top_g13_eco2,wire_length_um,312494
 dei_top_m128,bench_cycles,21143
 dei_top_m128,bench_latency_cycles,18
 dei_top_m128,bench_line_cycles,994
-dei_top_m128,cell_area_um2,7736.85
+dei_top_m128,cell_area_um2,7736.73
 dei_top_m128,core_area_um2,23437.9
 dei_top_m128,die_area_um2,24791.1
 dei_top_m128,excepted_endpoints,3236
@@ -74,7 +74,7 @@ dei_top_m128,exceptions,10
 dei_top_m128,hold_slack_ns,0.007056
 dei_top_m128,max_delays_ns,0.909
 dei_top_m128,period_ns,0.909
-dei_top_m128,power_mw,63.4121
+dei_top_m128,power_mw,63.4081
 dei_top_m128,setup_slack_ns,0.086131
 dei_top_m128,synth_cells,37504
 dei_top_m128,timed_endpoints,53038

@@ -94,24 +94,27 @@ top clock conditions under which it holds.
 | Setup at SS | slack >= 0, loss stated | +89.4 ps, none lost | +89.4 ps, none lost | +86.1 ps, none lost | +40.065 ps, 0.004 ps lost |
 | Flow's final figure against sign-off, FF and SS | within 0.5 ps | -0.02 ps, -0.25 ps | +0.04 ps, +0.22 ps | -0.46 ps, +0.09 ps | +0.08 ps, +0.08 ps |
 | Flat harness, internal endpoints | none below 0 flat | loss at most 0.16 ps, worst +7.02 ps flat | 0.05 ps, +7.06 ps | 0.01 ps, +7.06 ps | 0.07 ps, +6.52 ps |
-| Cells added against release 3.0 | hold cells at capture pins only | 81 | 85 | 132 | none (86 spares bound) |
-| Cell area | under 1% more | 7,658.9 to 7,663.1 um2 | 7,665.8 to 7,670.3 um2 | 7,840.0 to 7,846.6 um2 | 7,760.4 um2 |
+| Cells added against release 3.0 | hold cells at capture pins only | 81 | 85 | 130, and 4 leaf clock buffers one flavour slower | none (86 spares bound) |
+| Cell area | under 1% more | 7,658.9 to 7,663.1 um2 | 7,665.8 to 7,670.3 um2 | 7,840.0 to 7,846.5 um2 | 7,760.4 um2 |
 | Workload power | under 0.5 mW more | 74.40 to 74.41 mW | 74.40 to 74.41 mW | 63.41 mW, unchanged to 0.01 mW | 83.19 to 83.21 mW |
 | ECO bounds | derived before the route | | 617 nets (588 used) | | 383 nets (191 used) |
 | Sign-off verdict, record compared | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Hold and setup figures come from the record runs `rec31-block`, `rec31-eco1`,
-`rec31-m128` and `rec31-eco2` (the sign-off command with `--record` on a clean
-clone of 92f16b4, layouts built there with 8 threads, the block's, ECO 1's
-and the derivative's before it was pulled from 517b02d, whose layout inputs
-are the same), which wrote
-these configurations' rows of `runs/signoff.csv`; the flat harness figures
+Hold and setup figures come from the record runs `rec31-block`, `rec31-eco1`
+and `rec31-eco2` (the sign-off command with `--record` on a clean clone of
+92f16b4, layouts built there with 8 threads) and `rec31-m128b` (the same clone
+pulled to 2dec1f5 and rebuilt, every other final DEF byte for byte as before),
+which wrote these configurations' rows of `runs/signoff.csv`; the flat harness figures
 come from `make flat-harness` on the same layouts. On the grade the flow's
 figures read -0.06 ps (FF) and +0.07 ps (SS) against its sign-off. The
-project checks of each (run checks-31: `make project-checks`, `eco1-checks`,
-`m128-checks` and `eco2-checks` on the same layouts, each against its record
-run) pass but the listed correlation (block 58.4%, derivative 58.9%) and the
-derivative's clock report (below). The final DEF sums:
+project checks of each (runs checks-31 and checks-31b: `make project-checks`,
+`eco1-checks`, `m128-checks` and `eco2-checks` on the same layouts, each against its record
+run) pass but the listed correlation (block 58.4%, derivative 58.9%). The
+derivative's clock report read 30.3 ps of vclk skew once the checks'
+extraction carried the cut resistances, over its 29.5 ps census target and
+the specification's 30 ps; the ECO stage's skew trim then slowed four leaf
+buffers by one flavour and it reads 27.3 ps (checks-31b; sign-off's skew
+figure 23.2 ps, 24.8 ps before the trim). The final DEF sums:
 
 | Configuration | Release 3.0 | Release 3.1 |
 |---|---|---|
@@ -119,7 +122,7 @@ derivative's clock report (below). The final DEF sums:
 | `dei_top_eco1` | 1dbce041…7a5cf9 | 81539e57…2746a7 |
 | `dei_top_g13` | 50024297…14c921 | 50024297…14c921 (release 2.0's) |
 | `dei_top_g13_eco2` | 51905f99…d820bc | fa5ecc72…2c360e |
-| `dei_top_m128` | 3068aaa7…f859b5 | ca5745d0…ba3244 |
+| `dei_top_m128` | 3068aaa7…f859b5 | d4aa32e4…367df0 |
 
 `make` builds release 3.1's layouts; release 3.0's are built from its commit
 f9b8051, and earlier releases from theirs. Release 3.1's own
@@ -441,12 +444,7 @@ Open, each with its row in [signoff/pending](signoff/pending):
 | Global-route capacitance correlation | 58.4% of 4,239 nets within 10%, target 90%; on the grade 56.2% of 4,048; on the derivative 58.9% of 4,644 | `make correlation`, signoff-12; `make g13-checks`, g13-c; `make m128-checks`, m128-checks-d |
 
 Also open for release 3.1: its `make signoff SIGNOFF_FLAGS=--release` as the
-first run of a session has not run; the derivative's own clock report now
-fails, at a vclk skew of 30.3 ps against the 29.5 ps that its hold census
-gives and the specification's 30 ps (run checks-31), where release 3.0 read
-27.1 ps on the same tree: the project's extraction now carries the cut
-resistances, as sign-off's does, and sign-off's skew stays 24.8 ps; the tree
-is release 3.0's, which the margin's ECO does not touch; the design review's rows DR-38 to DR-43
+first run of a session has not run; the design review's rows DR-38 to DR-43
 were worked through by the project and have had no independent review of the
 closure; the grade stays at +2.26 ps of FF hold; the flow's final FF figure
 on the derivative reads 0.46 ps under sign-off's, near the 0.5 ps bound,
