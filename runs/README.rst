@@ -784,6 +784,15 @@ typical-only timing view and are estimates.
      - 
      - 20 of 20 steps pass in 20.9 minutes, the report tests and the flat
        harness's bad cases among them
+   * - ``ci-11``
+     - clean clone of 6c10b88, empty home folder
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 of 20 steps pass in 23.6 minutes
    * - ``checks-31``
      - the release 3.1 working builds, whose final DEFs equal layout-31's
      - ``make project-checks`` (with ``-k`` after the correlation),
