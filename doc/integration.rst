@@ -76,8 +76,22 @@ synchronized inside the block. Each must be held low for at least 8 cycles of
 its clock (``vclk``) or 4 (``cfg_clk``) with the clock running. At power-up
 both must be low together for at least 4 ``cfg_clk`` cycles, since only then
 do the configuration sets and the crossing phases take their reset values.
-Either can be asserted alone later; the Crete-DEI interface description gives
-what each does.
+Either can be asserted alone later. The outcomes that the Crete-DEI interface
+description gives for resets and for a stopped or reset clock hold under these
+rules:
+
+- Each clock keeps running for at least 3 of its cycles after its reset is
+  released.
+- Resets that are low at the same time are low together for at least 4
+  ``cfg_clk`` cycles with both clocks running, as at power-up. Otherwise
+  ``vclk_rst_n`` is asserted no earlier than 4 cycles of each clock after
+  ``cfg_rst_n`` rises.
+- While ``vclk`` is stopped, ``cfg_rst_n`` is asserted only if ``COMMIT`` [0]
+  read 0 when ``vclk`` stopped.
+
+Outside them a field may run with the reset configuration set, which no
+commit asked for, until software commits again. Resets that are low together
+for fewer than 4 ``cfg_clk`` cycles have no stated outcome.
 
 DMA addressing
 --------------

@@ -90,13 +90,15 @@ Ports
      - 2
      - vclk
      - west
-     - source of the field, read with ``dma_sof``
+     - source of the field, read only with ``dma_sof``; ignored on other
+       transfers
    * - ``dma_bottom``
      - in
      - 1
      - vclk
      - west
-     - F(n) is a bottom field, read with ``dma_sof``
+     - F(n) is a bottom field, read only with ``dma_sof``; ignored on other
+       transfers
    * - ``scl_valid``
      - out
      - 1
@@ -126,7 +128,7 @@ Ports
      - 2
      - vclk
      - east
-     - source of the field
+     - source of the field, on every pair
    * - ``pt_in_data``
      - in
      - 288
@@ -247,7 +249,8 @@ without valid.
 
 - ``dma_ready`` is a register output. It is 0 while the vclk reset is in force
   and whenever the pipeline does not advance. Transfers go on being accepted
-  for a cycle after ``dma_eol``, and are kept in a holding register.
+  for two cycles after ``dma_eol`` and after ``dma_eof``, and are kept in the
+  input register and a holding register while the line's flush beats run.
 - ``scl_valid`` is a register output. While it is 0, ``scl_data`` and the
   framing outputs keep their last values (0 after reset).
 - ``scl_ready`` may change in any cycle. A pair that is refused stays on the
@@ -255,19 +258,22 @@ without valid.
   ``scl_ready`` and ``dma_valid``.
 - At full rate (``dma_valid`` and ``scl_ready`` always 1) the pair of a
   transfer captured at edge t is loaded into the output register at edge
-  t + 18, and a line of N pairs takes N + W + 2 cycles, and at most 1,024
-  cycles for N = 960 including a field end.
+  t + 18. The exception is pairs 0 and 1 of each line that follows another:
+  they wait in the input and holding registers for the flush beats, so they
+  are loaded at t + 18 + W + 2, and after a field end they also wait for the
+  walk. A line of N pairs takes N + W + 2 cycles, and at most 1,024 cycles
+  for N = 960 including a field end.
 
 Register port
 -------------
 
 The register port is a four-phase handshake on cfg_clk. The master raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and keeps them
-until ``reg_ack`` is 1. The block raises ``reg_ack`` two edges after it sees
-``reg_req`` (a write has then taken effect), with read data on ``reg_rdata``.
-The master then lowers ``reg_req``, and the block lowers ``reg_ack`` two edges
-after it sees ``reg_req`` low. No access waits for vclk, so a stopped or reset vclk never hangs
-the port. ``reg_ack`` and ``reg_rdata`` are 0 during the cfg_clk reset, and a
+until ``reg_ack`` is 1. The block raises ``reg_ack`` at the second cfg_clk
+edge that finds ``reg_req`` high (a write has then taken effect), with read
+data on ``reg_rdata``. The master then lowers ``reg_req``, and the block
+lowers ``reg_ack`` at the second cfg_clk edge that finds ``reg_req`` low. No
+access waits for vclk, so a stopped or reset vclk never hangs the port. ``reg_ack`` and ``reg_rdata`` are 0 during the cfg_clk reset, and a
 request raised in the first cycle after the reset ends is served normally
 (its acknowledge comes when the reset synchronizer has released, up to two
 edges later). During the acknowledge of a write ``reg_rdata`` has no defined
@@ -437,6 +443,10 @@ ports are version 3's.
 Outcomes where requests meet
 ----------------------------
 
+The rows on resets and on a stopped or reset clock hold under the reset rules
+of the Crete-DEI integration notes (Resets); outside them a set that no
+commit asked for may become active.
+
 .. list-table::
    :header-rows: 1
 
@@ -468,7 +478,8 @@ Outcomes where requests meet
    * - Transfer offered while the walk runs
      - Held in the input unit's holding register, or refused by
        ``dma_ready``, until the walk ends.
-   * - ``vclk_rst_n`` alone, mid-line, between fields or during a stall
+   * - ``vclk_rst_n`` alone, mid-line, between fields or during a stall,
+       within the reset rules
      - Pairs in flight are lost; ``scl_valid`` and ``dma_ready`` are 0 until
        the reset ends. Afterwards transfers are accepted and dropped until one
        with ``dma_sof``. vclk keeps its active and pending sets, and the
@@ -480,13 +491,13 @@ Outcomes where requests meet
        writes to the set and to ``COMMIT`` are refused as above, without
        waiting. vclk loads the set once the reset ends, and ``COMMIT`` [0]
        then reads 0.
-   * - ``cfg_rst_n`` alone, mid-traffic
+   * - ``cfg_rst_n`` alone, mid-traffic, within the reset rules
      - The register file and status copy return to reset values. The picture
        goes on with vclk's active set. A commit in flight is dropped, or
        loaded whole if vclk had taken it. No transfer is created by the
        reset, whatever the number of commits before it.
    * - ``vclk_rst_n`` and ``cfg_rst_n`` low together for at least 4
-       ``cfg_clk`` cycles, in either order
+       ``cfg_clk`` cycles with both clocks running, in either order
      - As at power-up: the crossing phases clear, a pending commit is
        dropped, vclk takes the reset set and the register file its reset
        values.

@@ -45,6 +45,9 @@ Sizes
    * - N
      - 32 to 1,024 pairs
      - pairs per line (64 to 2,048 pixels)
+   * - H
+     - 1 to 2,048
+     - lines of a field
 
 The plan started from five directions. ``DIRECTIONS`` is set to 7 because it
 brings the block nearest its planned size of about 50,000 instances; the
@@ -108,8 +111,9 @@ One transfer on the DMA port carries pair p of one line of each of the four
 fields plus the two 6-bit histories of the missing pixels 2p and 2p + 1.
 ``dma_sof`` marks the first transfer of a field, ``dma_eol`` the last
 transfer of each line and ``dma_eof`` the last transfer of the field, which
-also carries ``dma_eol``. ``dma_src`` and ``dma_bottom`` are read with
-``dma_sof`` and hold for the whole field.
+also carries ``dma_eol``. ``dma_src`` and ``dma_bottom`` are read only with
+``dma_sof``; they are ignored on other transfers, and the block keeps the
+values read for the whole field.
 
 DMA line j of a field carries one line of F(n) and F(n-2) (``b`` and ``d``)
 and the missing line just above it from F(n+1) and F(n-1). Field line i of a
@@ -358,8 +362,9 @@ waiting; otherwise it sends the newest status as soon as the answer arrives.
 cfg_clk copies the whole holding register in one cycle, so a read sees either
 the old or the new status of a field, never a mix.
 
-Handshake resets. No reset alone creates a transfer, however many transfers
-came before it:
+Handshake resets. Under the reset rules of the Crete-DEI integration notes
+(Resets), no reset alone creates a transfer, however many transfers came
+before it:
 
 - While a domain is in reset, its request phases copy the other side's
   synchronized answers, which withdraws a request of its own and never steps
@@ -378,7 +383,12 @@ came before it:
 - The status holding register has no reset and changes only when vclk sends a
   new status, so a copy that cfg_clk makes while vclk is reset is whole.
 - When each domain sees both resets, as at power-up, all phases clear and the
-  sets take their reset values.
+  sets take their reset values. A domain takes any cycle in which its own
+  reset meets its synchronized copy of the other domain's reset for both
+  resets. That copy stays high for two edges of the other clock and two of
+  its own after the other reset ends, and for good if a clock stops before
+  its synchronizer releases; the reset rules keep a reset alone clear of
+  both.
 
 Pipeline
 --------
@@ -422,6 +432,9 @@ which pair p sits at the window center (6 for DIRECTIONS = 7):
 
 The latency from input register to output register is 18 cycles at full rate,
 in every mode and whatever the film state, to match the progressive bypass.
+Pairs 0 and 1 of a line that follows another are the exception: they wait in
+the input and holding registers for the flush beats (W + 2 cycles), and after
+a field end also for the walk, before their 18 cycles start.
 The W stages of lookahead count in it, so a wider window takes its stage from
 the assembly register, which has the most slack of the back end.
 
@@ -455,7 +468,8 @@ the regions, then the state update and the status handover), and must still
 fit in 1,024 cycles (measured by the bench as the largest ``line_cycles``).
 
 Input holding register. ``dma_ready`` is registered, so transfers go on being
-accepted for a cycle after ``dma_eol``, ``dma_eof`` or a fall of ``advance``.
+accepted for two cycles after ``dma_eol`` and after ``dma_eof``, and for a
+cycle after a fall of ``advance``.
 The input register and the holding register form a two-entry queue that keeps
 those transfers with their framing bits. After ``dma_eol`` the input unit issues
 the flush beats, and after ``dma_eof`` also waits for the walk, before it
@@ -538,7 +552,8 @@ The synchronized vclk reset forces every vclk clock gate open, the root gate
 included, so that it reaches flip-flops behind closed gates. ``vclk_rst_n``
 must be held low for at least 8 vclk cycles and ``cfg_rst_n`` for at least 4
 cfg_clk cycles, with the clock running: 2 cycles for the synchronizer, 1 to open
-the gates, 1 to reset the flip-flops, and margin.
+the gates, 1 to reset the flip-flops, and margin. A reset alone has the
+effect below under the reset rules of the integration notes (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +562,9 @@ the gates, 1 to reset the flip-flops, and margin.
      - Effect
    * - ``vclk_rst_n``
      - Pipeline, skid buffer, framing, cadence state and statistics return to
-       reset values. ``scl_valid`` and ``dma_ready`` are low from the third
+       reset values. Every source's cadence state is then ``since`` 0,
+       ``lock32`` and ``lock22`` 0, ``pb_last`` 0, mode video, partner
+       previous and no region flag set. ``scl_valid`` and ``dma_ready`` are low from the third
        vclk edge of the reset until the reset ends; pairs in flight are lost.
        Transfers are dropped until the next ``dma_sof``. vclk keeps its
        pending and active configuration sets, and the register file keeps its

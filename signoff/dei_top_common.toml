@@ -612,7 +612,7 @@ reason = "the cfg_clk reset is an outside pin, synchronized by two cfg_clk flip-
 scheme = "reset"
 from = ["u_cfg_reset_sync.stage2", "u_vclk_reset_sync.stage2"]
 modes = ["func"]
-reason = "each side of the register crossings sees the other domain's reset through its own two-flop synchronizer, so that a reset of one domain alone creates no transfer"
+reason = "each side of the register crossings sees the other domain's reset through its own two-flop synchronizer and takes a cycle with both for a reset of both; under the reset rules of the integration notes (Resets) a reset of one domain alone is never taken for both, so it creates no transfer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -623,7 +623,7 @@ reason = "commit and status handshakes: two-bit Gray phases that change one bit 
 scheme = "qualified"
 from = ["u_regs.set_q"]
 to = ["u_regs.pending_set"]
-reason = "the configuration set is held on cfg_clk while a commit is pending; vclk loads it only after the synchronized commit phase has changed"
+reason = "vclk loads the configuration set only after the synchronized commit phase has changed; while a commit is outstanding the set changes only in a cfg_clk reset, vclk discards a copy taken within three of its cycles of seeing that reset, and the reset rules of the integration notes (Resets) make vclk see it"
 
 [[crossing]]
 scheme = "qualified"

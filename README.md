@@ -43,7 +43,7 @@ of commit 73b9e0f) unless its row names another.
 | Port registers (ASAP7) | within 30 ps of the mean | 9.3 ps | signoff-12 |
 | Static drop per rail, 2.5 mW a macro | at most 2.5% | 1.47% (10.32 mV) | signoff-12 |
 | Line-store read to window head | one cycle | +335.9 ps at SS, extracted | signoff-12, final report |
-| Latency, input to output register | 18 cycles | 18 | bench, signoff-12 |
+| Latency, input to output register | 18 cycles | 18; pairs 0 and 1 of each later line first wait for the flush beats (interface, Transfers) | bench, signoff-12 |
 | Largest line, 1,920 pixels | at most 1,024 cycles | 994 | bench, signoff-12 |
 | Global-route capacitance | within 10% for 90% of nets over 20 um | **58.4%** | `make correlation`, signoff-12 |
 | vclk WNS, global route against extracted | within 25 ps | 9.1 ps | `make correlation`, signoff-12 |
