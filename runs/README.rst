@@ -793,6 +793,17 @@ typical-only timing view and are estimates.
      - 
      - 
      - 20 of 20 steps pass in 23.6 minutes
+   * - ``ci-12``
+     - clean clone of f99d64b, empty home folder
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 of 20 steps pass in 20.5 minutes; on the same clone
+       ``signoff run signoff/dei_top.toml --only crossings`` (run ``xc``)
+       passes 8 of 8 items with the crossing reasons of f99d64b
    * - ``checks-31``
      - the release 3.1 working builds, whose final DEFs equal layout-31's
      - ``make project-checks`` (with ``-k`` after the correlation),

@@ -558,7 +558,8 @@ floorplan and spare census checks and their tests, and runs the early
 sign-off on its placed layout.
 
 CI ran its 20 steps in 21 minutes on 0639a36 (run ci-10, an empty home
-folder and a clean clone) and in 24 minutes on 6c10b88 (ci-11). To keep CI within 48 minutes, these run only in
+folder and a clean clone), in 24 minutes on 6c10b88 (ci-11) and in 21 minutes
+on f99d64b (ci-12). To keep CI within 48 minutes, these run only in
 `make signoff`: the grade's
 function at 769 ps (in its sign-off), ECO 2's bench, coverage and mutants (in
 its sign-off) and the tests of its reset cases (`make eco2-checks`), and the
